@@ -1,0 +1,234 @@
+Specification
+=============
+
+Dione-ROP is the variable-rate-shading tile color writer of a mobile GPU's render back end. It takes shaded fragments for one 64x64-pixel RGBA8 tile at a time, keeps the tile in eight slices of on-chip SRAM, and at tile end writes the tile to the system cache as compressed 4x4-pixel blocks. The flagship GPU has four of these blocks. The ports and registers are given in the Interface chapter. This chapter gives the structure that meets them, the sizes and margins, the floorplan and the clocking.
+
+Levels and clocks
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - name
+     - notes
+   * - top level
+     - ``dione_rop``
+     - L-shaped outline, routes M1 to M7
+   * - partition
+     - ``rop_slice``
+     - eight instances ``u_slice0`` to ``u_slice7``, routes M1 to M6
+   * - main clock
+     - ``gpu_clk``
+     - 1.0 GHz, reset ``gpu_rst_n``
+   * - fabric clock
+     - ``fab_clk``
+     - 400 MHz, asynchronous to ``gpu_clk``, reset ``fab_rst_n``
+   * - modes
+     - ``func``, ``shift``
+     - ``func`` holds ``scan_en`` at 0; ``shift`` runs both clocks at 100 MHz and leaves ``scan_en`` free
+
+Every flip-flop resets synchronously, because no ASAP7 scan flip-flop has an asynchronous reset. Each reset port reaches every flip-flop of its domain through exactly one register stage: each top-level unit registers the reset port once, and each slice registers it beside its pin. The whole domain therefore leaves reset on one edge. Ready and valid outputs of the top also take the reset port into their own flip-flop's input, so they fall at the first edge at which the reset is sampled low.
+
+Data flow
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - unit
+     - job
+   * - top
+     - ``frag_in`` (two)
+     - ready flip-flop, tile-end hold, decode of the footprint, owner slice and pixel mask in the input cycle
+   * - top
+     - ``distributor``
+     - one queue per slice that takes a command from each port in one cycle, the leg to the slice, command credits
+   * - top
+     - ``tile_seq``
+     - descriptors, tile start and swap commands, tiles in flight, tile index and addresses, done reports, status and error record
+   * - top
+     - ``write_packer``
+     - mode table, per-slice drain FIFOs, word aligner, header
+   * - top
+     - ``axi_wr_master``
+     - AW, W and B channels, outstanding bursts, error responses
+   * - top
+     - ``ahb_cfg``, ``cfg_cdc``
+     - AHB-Lite slave and registers on ``fab_clk``, the two copy handshakes
+   * - slice
+     - ``slice_in``
+     - input register beside the pins and the credited input FIFO
+   * - slice
+     - ``tag_array``
+     - quad tags of both buffers, lookup stage with forwarding, bulk clear
+   * - slice
+     - ``bank_arb``
+     - single-cycle bank grant, sequencing of block commands, encoder read grants and the starvation counter
+   * - slice
+     - ``bank_merge``
+     - merge of color, channel mask, clear color and read data, and write-data forwarding
+   * - slice
+     - ``encoder``
+     - classification, payload holding slots and the drain pass
+   * - slice
+     - ``rop_bank`` (four)
+     - wrapper of one ``fakeram7_256x32``
+
+Wrappers: ``rop_bank`` holds the SRAM, ``rop_clock_gate`` holds the kit's ICG cell with ``scan_en`` as its test enable, and ``rop_sync`` is the two-stage synchronizer.
+
+Write path
+----------
+
+A tile has 256 blocks of 2x2 quads. Each slice holds its 32 blocks of two tiles in four banks: one buffer accumulates fragments while the other is encoded. The bank address is ``{buffer, block[4:0], quad[1:0]}``.
+
+Tags. Each quad has a 2-bit tag in flip-flops, 2 buffers x 128 quads: CLEAR, COARSE or FINE. A FINE quad keeps pixel p in bank p. A COARSE quad keeps its one color in bank q, so a full coarse 4x4 fragment writes all four banks in one cycle, and a fine write into a COARSE quad finds the old color in bank q. A CLEAR quad holds the buffer's clear color and no bank word. A swap sets every tag of the new accumulating buffer to CLEAR in one cycle.
+
+.. list-table:: Actions per quad
+   :header-rows: 1
+
+   * - write to the quad
+     - CLEAR quad
+     - COARSE quad
+     - FINE quad
+   * - all four pixels, full channel mask
+     - write bank q, COARSE
+     - write bank q
+     - write bank q, COARSE
+   * - all four pixels, partial mask
+     - merge with clear color, write bank q, COARSE
+     - read bank q, merge, write bank q
+     - read four banks, merge, write four banks
+   * - some pixels
+     - fill from clear color, write four banks, FINE
+     - read bank q, fill, write four banks, FINE
+     - write the covered banks; read them first if the mask is partial
+
+A quad whose four pixels are written is a coarse write whatever the fragment's rate. The result is the same as four pixel writes, and it needs one bank.
+
+Pipeline. Edges of ``gpu_clk`` are counted from the edge that takes the fragment.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - stage
+   * - 0
+     - decode, owner and split in the input cycle, written into the owner's queue
+   * - 1
+     - slice input register, fed by the queue head across the leg
+   * - 2
+     - tag lookup register, with forwarding from the grant stage and from a swap
+   * - 3
+     - grant, first bank access sampled by the SRAM
+   * - 4 to 10
+     - further steps of the same block command
+
+A command's steps. ``bank_arb`` runs a block command as a list of steps, one a cycle.
+
+1. The first step writes bank q of every quad that needs a single write of bank q with no read (a full quad with full mask, or a full quad with partial mask on a CLEAR quad), and reads bank q of every COARSE quad that is partly written or written with a partial mask. These use distinct banks. The step is left out when it has nothing to do.
+2. Then each remaining quad, in quad order, takes one write step, preceded by one read step when it must read a FINE quad's banks.
+
+The merged word is written in the cycle after the read, straight from the read data. Every command ends by edge 10:
+
+.. list-table::
+   :header-rows: 1
+
+   * - fragment
+     - steps
+     - last bank write
+   * - plain write, any quads
+     - 1
+     - edge 3
+   * - fine write into a COARSE quad
+     - 2
+     - edge 4
+   * - 4x4, four partly covered COARSE quads
+     - 5
+     - edge 7
+   * - 4x4, partial channel mask on four FINE quads
+     - 8
+     - edge 10
+
+Grant. The grant only reads the registered tags and step list of the lookup register, so no tag lookup sits in the grant cycle. The tags of a command are written at its grant. A command at the lookup stage while the one ahead is granted takes that command's new tags by forwarding. A command waits at the lookup stage until the one ahead has finished its steps, which keeps writes to one quad in order.
+
+Forwarding of write data. ``bank_merge`` keeps, for each bank, the last word written and its address. A read step whose every read hits these registers is left out and the registers serve the data, so back-to-back masked writes to one pixel run at one command a cycle.
+
+Swap and tile start. A swap flips the accumulating buffer and clears its tags as it passes the lookup stage, so a write right behind it reads CLEAR. It then waits at the grant stage until the command ahead has finished, and starts the encoder on the old buffer. A tile start sets the clear color of the accumulating buffer as it passes the lookup stage. Each buffer keeps its own clear color.
+
+Encoder reads take the bank cycles that block commands leave free: a read is granted when none of its banks is used by the step of that cycle. After 32 refused cycles in a row the encoder gets the next cycle that falls between two block commands. With a stream of commands that each use all four banks a slice then completes 32 in every 33 cycles, 970 per 1,000 cycles.
+
+Encoder
+-------
+
+Classification pass. After a swap the encoder reads the encoding buffer quad by quad in address order, four pixels a cycle at ``ENCODE_LANES = 4``: a CLEAR quad needs no read, a COARSE quad one bank, a FINE quad four banks. It checks each pixel against the constant and plane rules of the Interface chapter as it goes, using a, b and c from quad 0 of the block, and sends each block's mode up as soon as the block's last quad is checked. 32 blocks take 128 cycles at four lanes and 256 at two.
+
+Payload. A block's pixels are captured into a holding slot while the block is classified, when a slot is free and every earlier block has been captured too. A captured block's payload words are sent into the slice's drain FIFO at the top as soon as the drain credits allow, two words a cycle. When the slots are full the pass goes on classifying without capture. After the pass, a second pass reads again from the first block that was not captured (one quad for a constant or plane block, all four for a raw one) and sends the rest. With ``HOLD_SLOTS = 3`` and eight drain entries at the top, each slice keeps its first four raw blocks, which is what the raster-order drain needs before the second pass can start. The encoding buffer is freed when the last word has been sent.
+
+Drain budget of a fully raw tile: the first mode is up about 10 cycles after the swap, the payload's 1,024 beats and the header's 4 then run at the AXI rate, and the last response arrives about 1,045 cycles after the tile end, against the target of 1,100.
+
+Top level
+---------
+
+Fragment ports. ``frag_in`` decodes the footprint, the owner slice ``{by[0], bx[1:0]}``, the local block ``{by[3:1], bx[3:2]}`` and the 16-bit pixel mask in the input cycle, and ``distributor`` writes the command into the owner's queue at that edge. Each queue holds ``QUEUE_DEPTH = 4`` commands and takes one from each port in a cycle. Both ports' ready flip-flops require two free entries in every queue after the current edge. The head of a queue drives its leg with no further register, while the slice has a credit.
+
+Tile sequencing. ``tile_seq`` takes a descriptor when the ``gpu_clk`` side has a configuration copy with enable set, sends a tile start with the clear color to all slices, and then opens both fragment ports. When both ports have delivered ``tile_end`` it waits until every slice has freed its encoding buffer and the packer has sent the previous tile's header, sends a swap to all slices, and starts the packer on the tile. The next descriptor is taken after that swap. The wait for the header keeps the single mode table from taking the next tile's modes while the previous header is unsent.
+
+Throughput. The ports keep two fragments a cycle while each tile takes at least as long to accumulate as the tile before it takes to drain. A fully raw tile drains in about 1,050 cycles, so the tile after it needs about 2,100 fragments for that. A tile shaded mostly at 2x2 and coarser accumulates faster than a raw one drains, and the ports then slow to the AXI rate. The three block modes and the 128-bit port set this bound.
+
+Packer. The packer keeps the 256 modes of the draining tile and a drain FIFO of ``DRAIN_DEPTH = 8`` entries for each slice. It writes the payload in raster block order, starting with block 0 as soon as its mode is known, taking up to four words a cycle from the FIFO of the block's owner, and writes the header last. It issues the address of a 16-beat burst once the modes known so far show that the payload reaches the burst's end, and the shorter last burst once all modes are known.
+
+Configuration. The fabric side copies its RW registers whole into a holding register without reset and runs a four-phase request and acknowledge handshake through two-stage synchronizers. The ``gpu_clk`` side takes the holding register into its shadow registers when it sees the request. The copy runs again as soon as the previous one has ended, so after either reset the whole set is copied again without any special case. Status comes back the same way.
+
+Sizing parameters
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - parameter
+     - value
+     - meaning
+   * - ``ENCODE_LANES``
+     - 4
+     - pixels checked a cycle, 2 or 4, set after trial synthesis
+   * - ``HOLD_SLOTS``
+     - 3
+     - payload holding slots of the encoder, in blocks
+   * - ``QUEUE_DEPTH``
+     - 4
+     - commands in each per-slice queue at the top
+   * - ``SLICE_FIFO_DEPTH``
+     - 4
+     - command credits of a slice
+   * - ``DRAIN_DEPTH``
+     - 8
+     - 64-bit entries of each drain FIFO at the top
+   * - ``MAX_OUTSTANDING``
+     - 8
+     - AXI bursts waiting for a response
+   * - ``STARVE_LIMIT``
+     - 32
+     - refused encoder cycles before a forced one
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - budget
+     - plan
+   * - fragment to last bank write
+     - 3 to 10 cycles by fragment kind, bound 10
+   * - classification
+     - 128 cycles at four lanes
+   * - raw tile drain
+     - about 1,045 cycles from tile end to the last response, target 1,100
+   * - slice port timing
+     - 550 ps outside the slice each way for the leg; inputs and outputs registered at the slice edge
+   * - clock
+     - 600 ps insertion, 100 ps skew, across both levels
+   * - IR drop
+     - slice 1%, top 2%
