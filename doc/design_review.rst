@@ -1,0 +1,104 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the requirements and the plan, and again later from the requirements and the plan alone. Each finding below was worked through as a concrete case, and the plan was fixed where the case held. The last column names the testbench run (``+test=NAME`` of the top-level testbench) or the layout run that covers the finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - R1
+     - A 4x4 fragment with coverage 0x0660 on four COARSE quads, sent as four fine writes, holds each bank two cycles per quad and writes last at edge 13.
+     - high
+     - One block command per fragment. Its first step writes the full coarse quads and reads bank q of each partly covered COARSE quad, then one write step per partial quad, last write at edge 7.
+     - ``latency`` run, at ``u_slice3`` and ``u_slice7``
+   * - R2
+     - A 4x4 fragment with mask RGB on four FINE quads needs eight bank cycles, and with the first access at edge 6 it writes last at edge 13.
+     - high
+     - Decode and split in the input cycle, queue head on the leg, slice input register at edge 1, lookup at edge 2, first access at edge 3, last at edge 10. No leg takes a second register, and the encoder's forced cycle falls only between block commands.
+     - ``latency`` run, every tag mix under a partial mask
+   * - R3
+     - ``gpu_rst_n`` falls with a burst half sent and four responses due, and the next tile's beats land at old addresses.
+     - high
+     - ``gpu_rst_n`` also resets the AXI interconnect port and the binner handshake, stated in the integration notes.
+     - ``reset_gpu`` run, reset in mid-burst with the AXI slave model reset alongside
+   * - R4
+     - An AHB write in the first cycle after ``fab_rst_n`` rises is lost behind a reset synchronizer; a reset during a copy mixes old and reset values; a slice leaving reset a cycle late returns a stale credit.
+     - high
+     - Resets are timed inputs released on an edge of their own clock and reach every flip-flop through one register stage. Holding registers have no reset, copies run again after either reset, and the ports stay closed until a copy is in.
+     - ``reset_fab``, ``reset_gpu`` and ``reset_both`` runs, including a reset in each cycle of a copy
+   * - R5
+     - Modes sent only after all 32 blocks hold a raw tile's buffer about 1,160 cycles.
+     - medium
+     - Each block's mode is sent as soon as it is classified, and the packer starts with block 0 and writes the header last.
+     - ``workload`` run, drain figure
+   * - R6
+     - Shift mode with ``scan_en`` held at 1 leaves the enable network and capture paths untimed, and a clock gate's test enable at 1 passes no edge in the timer.
+     - medium
+     - ``func`` holds ``scan_en`` at 0 and ``shift`` leaves it free at 100 MHz. Clock gates take ``scan_en`` as their test enable, and there is no test-mode pin.
+     - sign-off timing in both modes, scan shift simulation
+   * - R7
+     - Slice origins at 120, 226, 332 and 438 um miss the 0.256 um reserved-track pattern of M6 and the 0.048 um pin grid of M5.
+     - medium
+     - Slice outline and origins on a 0.768 um grid, checked against the top's reserved tracks by the floorplan script.
+     - rules report of each level, floorplan check in CI
+   * - R8
+     - Equal-length branches to slice pins 101 and 419 um from the root differ by about 110 ps at SS, and top registers near the root run up to 400 ps early.
+     - medium
+     - The tree is balanced by latency, with the slice pins' insertion delay given to the tree builder and the top's registers aimed at the slice flops' latency.
+     - flat skew and insertion script
+   * - R9
+     - A swap that clears tags as it leaves the grant stage lets a write one cycle behind it read COARSE from two tiles earlier.
+     - medium
+     - The swap clears the tags as it passes the lookup stage, so the write behind it reads CLEAR.
+     - ``directed`` run, swap followed by writes into quads left COARSE and FINE two tiles earlier
+   * - R10
+     - The kit's SRAM model ORs each write into the old word and drives X after an idle cycle.
+     - medium
+     - The project's own model of ``fakeram7_256x32`` overwrites, and read data is used only in the cycle after a read.
+     - every run
+   * - R11
+     - A tile shaded at 2x2 accumulates in 512 cycles but drains as raw in about 1,050, so the ports fall to about 0.88 fragments a cycle.
+     - medium
+     - None in the design: three block modes and a 128-bit port bound a raw tile at 1,028 beats. The specification states the condition for two fragments a cycle.
+     - ``workload`` run, which also shows the slowdown
+   * - R12
+     - Back-to-back 1x1 writes with mask RGB into one pixel each need a read and a write, so the stream runs at half rate.
+     - low
+     - The last word written to each bank is forwarded to a following read of the same address, which is then left out.
+     - ``directed`` run, with a throughput check
+   * - S1
+     - The swap carries the next tile's clear color before software has set it: the last tile of a frame is followed by a swap that takes the old color, or, if the swap waits for the next descriptor, that tile is never encoded.
+     - high
+     - The swap carries no color. A tile start command with the clear color is sent when the descriptor is taken, ahead of the tile's first fragment, and the ports open only after it.
+     - ``directed`` run, clear color changed between frames
+   * - S2
+     - The next tile's modes overwrite the single mode table while the previous header waits behind a stalled ``wready``.
+     - high
+     - The swap also waits until the previous tile's header has been sent.
+     - ``axi_stress`` run, ``wready`` low for 50 cycles while the next tile ends
+   * - S3
+     - The top's IR-drop analysis could count only its own cells and miss the slices' 96 mW of SRAM and their logic.
+     - medium
+     - None needed in the design: sign-off counts each hardened slice at the power of its own run, whose SRAMs are counted at 3 mW each, and the top grid is sized for that load.
+     - top-level sign-off, ir check (not run yet)
+   * - S4
+     - After a fabric reset alone, the copied registers hold reset values, and the next tile writes to address 0 with a width of 0.
+     - high
+     - ``CTRL.enable`` resets to 0, and a tile starts only when the copied set has it set. A tile that has started keeps its captured values.
+     - ``reset_fab`` run
+   * - S5
+     - Payload sent only by a second pass starts about 140 cycles after the swap, so a raw tile drains in about 1,170 cycles.
+     - high
+     - The classification pass captures the first blocks' pixels into three holding slots, which with eight drain entries at the top cover the first four raw blocks of each slice, and the second pass starts at the first block not sent.
+     - ``workload`` run, drain figure
+   * - S6
+     - With a starvation limit of 16 the encoder's forced cycles hold a slice to 941 quad writes per 1,000 cycles.
+     - medium
+     - The limit is 32, which gives 970.
+     - ``one_slice`` run, measured while the encoder has a full buffer
