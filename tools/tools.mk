@@ -1,0 +1,67 @@
+SYNTH := gatesyn
+EQUIV := eqcheck
+
+SYNTH_THREADS ?= 8
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+SLOW_LIBS := $(foreach vt,RVT LVT SLVT, \
+    $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
+    $(LIB_DIR)/fakeram7_256x32.lib
+SYNTH_VERSION := $(shell $(SYNTH) --version 2>/dev/null | head -1)
+
+# synthesis of one level: name, resets, black boxes, timing views of the black boxes
+define synth_level
+$(BUILD)/synth/$(1)/inputs.sha256: FORCE
+	$$(call stamp,$$(call design_files,$(1)) constraints/$(1).func.sdc constraints/$(1).tcl tools/synth.tcl $(4), \
+	    $(SYNTH_VERSION) $(SYNTH_THREADS) $(2) $(3) $(SLOW_LIBS))
+
+$(BUILD)/synth/$(1)/$(1).v: $(BUILD)/synth/$(1)/inputs.sha256
+	rm -rf $(BUILD)/synth/$(1)/stages
+	printf '%s\n' $$(call design_files,$(1)) > $(BUILD)/synth/$(1)/files.txt
+	TMPDIR=/tmp PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_LIBS="$(SLOW_LIBS) $(4)" \
+	SYNTH_RESETS="$(2)" SYNTH_BLACKBOXES="$(3)" $(SYNTH) tools/synth.tcl $(1) $(BUILD)/synth/$(1) \
+	    constraints/$(1).func.sdc $(BUILD)/synth/$(1)/files.txt > $(BUILD)/synth/$(1)/synth.log 2>&1 \
+	    || { tail -40 $(BUILD)/synth/$(1)/synth.log; exit 1; }
+	tclsh tools/cell_counts.tcl $(BUILD)/synth/$(1)/cells.txt > $(BUILD)/synth/$(1)/counts.txt
+	grep -h -E '^(Note: \[FLOW-04[0-2]\]|worst slack|total negative)' $(BUILD)/synth/$(1)/synth.log $(BUILD)/synth/$(1)/counts.txt
+	cat $(BUILD)/synth/$(1)/counts.txt
+endef
+
+$(eval $(call synth_level,rop_slice,gpu_rst_n,,))
+$(eval $(call synth_level,dione_rop,gpu_rst_n fab_rst_n,rop_slice,$(SLICE_VIEW)))
+
+synth-slice: $(BUILD)/synth/rop_slice/rop_slice.v
+synth-top: $(BUILD)/synth/dione_rop/dione_rop.v
+
+# equivalence of a netlist with the RTL: name, netlist, clocks, black boxes
+# The checker refuses paths through a link and inputs in its own folder, so it runs in the real folder below build.
+EQUIV_DIR = $(realpath $(BUILD))/equiv/$(1)
+
+define equiv_level
+equiv-$(1): $(2)
+	rm -rf $(call EQUIV_DIR,$(1))
+	mkdir -p $(call EQUIV_DIR,$(1))/in
+	cp -r $(BUILD)/synth/$(1)/stages $(call EQUIV_DIR,$(1))/in/stages
+	TMPDIR=/tmp $(SYNTH) ref --top $(1) $(addprefix --lib ,$(SLOW_LIBS)) $(addprefix --blackbox ,$(4)) \
+	    --remove-port scan_out --findings $(call EQUIV_DIR,$(1))/in/ref.found \
+	    -o $(call EQUIV_DIR,$(1))/in/ref.v $$(call design_files,$(1)) > $(call EQUIV_DIR,$(1))/ref.log 2>&1 \
+	    || { tail -20 $(call EQUIV_DIR,$(1))/ref.log; exit 1; }
+	tclsh tools/drop_ports.tcl $(2) $(call EQUIV_DIR,$(1))/in/net.v $(1) scan_out
+	tclsh tools/equiv_job.tcl $(1) "$(3)" $(SLOW_LIBS) > $(call EQUIV_DIR,$(1))/job.yaml
+	cd $(call EQUIV_DIR,$(1)) && TMPDIR=/tmp $(EQUIV) --config job.yaml > equiv.log 2>&1; \
+	    status=$$$$?; tail -3 equiv.log; exit $$$$status
+endef
+
+EQUIV_NETLIST_rop_slice ?= $(BUILD)/synth/rop_slice/rop_slice.v
+EQUIV_NETLIST_dione_rop ?= $(BUILD)/synth/dione_rop/dione_rop.v
+$(eval $(call equiv_level,rop_slice,$(EQUIV_NETLIST_rop_slice),gpu_clk,))
+$(eval $(call equiv_level,dione_rop,$(EQUIV_NETLIST_dione_rop),gpu_clk fab_clk,rop_slice))
+
+# every run of the top's testbench on the RTL
+sim:
+	TMPDIR=/tmp tclsh tools/bench.tcl designs/dione_rop.json 1 $(BUILD)/sim
+
+.PHONY: synth-slice synth-top equiv-rop_slice equiv-dione_rop sim
