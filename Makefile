@@ -1,0 +1,25 @@
+BUILD := build
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+
+all: synth-slice synth-top
+
+# design files of a level, from its design description
+design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
+
+# A stamp holds the hashes of its inputs and is rewritten only when they change, so that
+# a stage reruns on new content and never on a new date alone.
+define stamp
+@mkdir -p $(@D)
+@test -n "$(strip $(1))" || { echo "$@: no inputs"; exit 1; }
+@sha256sum $(1) > $@.new
+@echo '$(strip $(2))' >> $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+include tools/tools.mk
+-include flow/layout.mk
+
+FORCE:
+
+.PHONY: all FORCE

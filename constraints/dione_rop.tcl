@@ -1,0 +1,62 @@
+set_clock_uncertainty -setup 30 [get_clocks {gpu_clk fab_clk}]
+set_clock_uncertainty -hold 8 [get_clocks {gpu_clk fab_clk}]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set gpu_outside [at_mean_arrival gpu_clk]
+set fab_outside [at_mean_arrival fab_clk]
+
+proc budget {direction clock delay ports} {
+    set_${direction}_delay {*}$clock -max $delay $ports
+    set_${direction}_delay {*}$clock -min 0 $ports
+}
+
+# fragment ports
+budget input $gpu_outside 450 [get_ports {frag?_valid frag?_quad_x* frag?_quad_y* frag?_rate* frag?_coverage* frag?_color* frag?_mask* frag?_tile_end}]
+budget output $gpu_outside 450 [get_ports {frag?_ready}]
+
+# binner handshake
+budget input $gpu_outside 350 [get_ports {bin_tile_valid bin_tile_x* bin_tile_y* bin_done_ready}]
+budget output $gpu_outside 350 [get_ports {bin_tile_ready bin_done_valid bin_done_x* bin_done_y*}]
+
+# axi write master
+budget input $gpu_outside 500 [get_ports {axi_awready axi_wready axi_bvalid axi_bid* axi_bresp*}]
+budget output $gpu_outside 500 [get_ports {axi_awvalid axi_awaddr* axi_awlen* axi_awid* axi_awcache* axi_awprot* axi_wvalid axi_wdata* axi_wstrb* axi_wlast axi_bready}]
+
+# ahb-lite slave
+budget input $fab_outside 1100 [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hburst* ahb_hprot* ahb_hwdata* ahb_hready}]
+budget output $fab_outside 1100 [get_ports {ahb_hreadyout ahb_hrdata* ahb_hresp}]
+
+# resets
+# Both resets are released on an edge of their own clock. gpu_rst_n gets 300 ps outside, because the rest of the
+# period carries it from the inside corner to the register beside the pin of the farthest slice.
+budget input $gpu_outside 300 [get_ports gpu_rst_n]
+budget input $fab_outside 1100 [get_ports fab_rst_n]
+
+# scan chains
+# Chains 0 to 4 hold gpu_clk registers and chain 5 the fab_clk registers.
+budget input $gpu_outside 500 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4]}]
+budget output $gpu_outside 500 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4]}]
+budget input $fab_outside 500 [get_ports {scan_in[5]}]
+budget output $fab_outside 500 [get_ports {scan_out[5]}]
+
+# configuration crossings
+# cfg_cdc sends whole held words under a four-phase request and acknowledge through two-stage synchronizers, and
+# the receiving side takes a word at least one of its own periods after the request arrives. Every path across
+# is bounded by one gpu_clk period, the shorter of the two.
+set_max_delay -ignore_clock_latency -from [get_clocks fab_clk] -to [get_clocks gpu_clk] 1000
+# no hold check across the two asynchronous clocks, the bound above limits these paths
+set_false_path -hold -from [get_clocks fab_clk] -to [get_clocks gpu_clk]
+# status words and the acknowledge come back under the same handshake, with the same bound
+set_max_delay -ignore_clock_latency -from [get_clocks gpu_clk] -to [get_clocks fab_clk] 1000
+# no hold check across the two asynchronous clocks, the bound above limits these paths
+set_false_path -hold -from [get_clocks gpu_clk] -to [get_clocks fab_clk]

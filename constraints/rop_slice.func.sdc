@@ -1,0 +1,6 @@
+create_clock -name gpu_clk -period 1000 [get_ports gpu_clk]
+
+# scan enable is held low in functional mode
+set_case_analysis 0 [get_ports scan_en]
+
+source [file join [file dirname [info script]] rop_slice.tcl]
