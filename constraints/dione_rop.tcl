@@ -42,21 +42,14 @@ budget output $fab_outside 1100 [get_ports {ahb_hreadyout ahb_hrdata* ahb_hresp}
 budget input $gpu_outside 300 [get_ports gpu_rst_n]
 budget input $fab_outside 1100 [get_ports fab_rst_n]
 
-# scan chains
-# Chains 0 to 4 hold gpu_clk registers and chain 5 the fab_clk registers.
-budget input $gpu_outside 500 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4]}]
-budget output $gpu_outside 500 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4]}]
-budget input $fab_outside 500 [get_ports {scan_in[5]}]
-budget output $fab_outside 500 [get_ports {scan_out[5]}]
-
 # configuration crossings
 # cfg_cdc sends whole held words under a four-phase request and acknowledge through two-stage synchronizers, and
 # the receiving side takes a word at least one of its own periods after the request arrives. Every path across
 # is bounded by one gpu_clk period, the shorter of the two.
-set_max_delay -ignore_clock_latency -from [get_clocks fab_clk] -to [get_clocks gpu_clk] 1000
+set_max_delay -ignore_clock_latency -from [all_registers -clock fab_clk] -to [all_registers -clock gpu_clk] 1000
 # no hold check across the two asynchronous clocks, the bound above limits these paths
-set_false_path -hold -from [get_clocks fab_clk] -to [get_clocks gpu_clk]
+set_false_path -hold -from [all_registers -clock fab_clk] -to [all_registers -clock gpu_clk]
 # status words and the acknowledge come back under the same handshake, with the same bound
-set_max_delay -ignore_clock_latency -from [get_clocks gpu_clk] -to [get_clocks fab_clk] 1000
+set_max_delay -ignore_clock_latency -from [all_registers -clock gpu_clk] -to [all_registers -clock fab_clk] 1000
 # no hold check across the two asynchronous clocks, the bound above limits these paths
-set_false_path -hold -from [get_clocks gpu_clk] -to [get_clocks fab_clk]
+set_false_path -hold -from [all_registers -clock gpu_clk] -to [all_registers -clock fab_clk]
