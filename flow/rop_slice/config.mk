@@ -1,0 +1,35 @@
+export LAYOUT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+
+export DESIGN_NAME = rop_slice
+export DESIGN_NICKNAME = rop_slice
+export PLATFORM = asap7
+export CORNER = WC
+export ASAP7_USE_VT ?= RVT LVT SLVT
+
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
+
+# floorplan
+export TARGET_UTILIZATION = 50
+export PRE_FLOORPLAN_TCL = $(LAYOUT_DIR)/rop_slice/outline.tcl
+export FOOTPRINT_TCL = $(LAYOUT_DIR)/rop_slice/pins.tcl
+export POST_FLOORPLAN_TCL = $(LAYOUT_DIR)/rop_slice/floorplan_post.tcl
+export MACRO_PLACEMENT_TCL = $(LAYOUT_DIR)/rop_slice/macros.tcl
+export PDN_TCL = $(LAYOUT_DIR)/rop_slice/pdn.tcl
+export RESERVED_TRACK_LAYERS = M6
+
+# placement
+export PRE_GLOBAL_PLACE_TCL = $(LAYOUT_DIR)/rules/padding.tcl
+export POST_GLOBAL_PLACE_TCL = $(LAYOUT_DIR)/scan/stitch.tcl
+export PRE_RESIZE_TCL = $(LAYOUT_DIR)/rules/padding.tcl
+export PRE_DETAIL_PLACE_TCL = $(LAYOUT_DIR)/rules/padding.tcl
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(LAYOUT_DIR)/rules/padding.tcl
+export PRE_CTS_TCL = $(LAYOUT_DIR)/rules/padding.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(LAYOUT_DIR)/rules/padding.tcl
+export SCAN_CHAINS = 4
+export SCAN_BUFFER = BUFx2_ASAP7_75t_R A Y
+
+# routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+export POST_PDN_TCL = $(LAYOUT_DIR)/rop_slice/pdn_post.tcl
