@@ -44,3 +44,38 @@ slice-floorplan:
 slice-place:
 	$(call layout_inputs,rop_slice,$(SLICE_NETLIST),$(SLICE_SDC))
 	$(call layout_flow,rop_slice) place
+
+slice-abstract:
+	$(call layout_flow,rop_slice) ABSTRACT_SOURCE=3_place do-generate_abstract
+
+# checks of a placed level and of the small bad inputs in tests/cases
+LAYOUT_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x32.lef
+SLICE_RULES = RESERVED_TRACK_LAYERS=M6 CLOCK_TRUNK_LAYERS='M5 M6' CLOCK_PORTS=gpu_clk
+
+.PHONY: slice-rules slice-check layout-cases
+slice-rules:
+	RULES_DESIGN=$(call layout_results,rop_slice)/3_place.odb RULES_REPORT=$(LAYOUT_BUILD)/reports/rop_slice.rules.txt \
+	  $(SLICE_RULES) $(OPENROAD_EXE) -exit $(LAYOUT_ROOT)/scripts/rules_report.tcl
+
+slice-check:
+	CHECK_DESIGN=$(call layout_results,rop_slice)/3_place.odb CHECK_CONFIG=$(LAYOUT_DIR)/rop_slice/config.mk \
+	  $(OPENROAD_EXE) -exit $(LAYOUT_ROOT)/scripts/floorplan_check.tcl
+
+# Each case names on its first line what the check must print. Every case but
+# the clean one must also make the check fail.
+layout-cases:
+	@mkdir -p $(LAYOUT_BUILD)/cases
+	@for case in $(LAYOUT_ROOT)/tests/cases/rules/*.def $(LAYOUT_ROOT)/tests/cases/floorplan/*.def; do \
+	  name=$$(basename $$(dirname $$case))/$$(basename $$case .def); \
+	  expect=$$(sed -n '1s/^# expect: //p' $$case); \
+	  log=$(LAYOUT_BUILD)/cases/$$(echo $$name | tr / _).log; \
+	  RULES_DESIGN=$$case RULES_LEFS='$(LAYOUT_LEFS)' RULES_REPORT=$$log.txt $(SLICE_RULES) \
+	  CHECK_DESIGN=$$case CHECK_LEFS='$(LAYOUT_LEFS)' CHECK_CONFIG=$(LAYOUT_DIR)/rop_slice/config.mk \
+	    $(OPENROAD_EXE) -exit $(LAYOUT_ROOT)/scripts/$$(case $$name in rules/*) echo rules_report;; *) echo floorplan_check;; esac).tcl \
+	    > $$log 2>&1; status=$$?; \
+	  if ! grep -q -E "$$expect" $$log; then echo "$$name: no line matches '$$expect'"; exit 1; fi; \
+	  case $$name in */clean) test $$status -eq 0;; *) test $$status -ne 0;; esac || { echo "$$name: exit $$status"; exit 1; }; \
+	  echo "$$name: $$(grep -m1 -E "$$expect" $$log | sed 's/^ *//')"; \
+	done

@@ -65,11 +65,11 @@ set first [expr {([llength $tracks] - $step * ([llength $pins] - 1)) / 2}]
 
 set width [expr {double([$layer getWidth]) / $dbu}]
 set length [expr {4.0 * [$layer getPitch] / $dbu}]
-set top [expr {double([$die yMax]) / $dbu}]
+set y [expr {double([$die yMax]) / $dbu - $length / 2}]
 set index $first
 foreach name $pins {
   set x [expr {double([lindex $tracks $index]) / $dbu}]
-  place_pin -pin_name $name -layer M5 -location [list $x $top] -pin_size [list $width $length]
+  place_pin -pin_name $name -layer M5 -location [list $x $y] -pin_size [list $width $length]
   incr index $step
 }
 puts "pins: [llength $pins] on M5, every $step tracks"
