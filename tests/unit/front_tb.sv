@@ -446,6 +446,7 @@ module front_tb;
       if (st_tile_count != expect_tile_count) fail($sformatf("tile count %0d, expected %0d", st_tile_count, expect_tile_count));
       if (st_err_valid != expect_err_valid) fail("error valid");
       if (expect_err_valid && {st_err_resp, st_err_x, st_err_y} != {expect_err_resp, expect_err_x, expect_err_y}) fail("error record");
+      if (!expect_err_valid && {st_err_resp, st_err_x, st_err_y} != '0) fail("error record not cleared");
       if (bin_done_valid != (reports.size() != 0)) fail("done report valid");
     end
 
