@@ -45,8 +45,17 @@ slice-place:
 	$(call layout_inputs,rop_slice,$(SLICE_NETLIST),$(SLICE_SDC))
 	$(call layout_flow,rop_slice) place
 
+.PHONY: top-floorplan top-place
+top-floorplan:
+	$(call layout_inputs,dione_rop,$(TOP_NETLIST),$(TOP_SDC))
+	$(call layout_flow,dione_rop) SLICE_VIEW_DIR=$(call layout_results,rop_slice) floorplan
+
+top-place:
+	$(call layout_inputs,dione_rop,$(TOP_NETLIST),$(TOP_SDC))
+	$(call layout_flow,dione_rop) SLICE_VIEW_DIR=$(call layout_results,rop_slice) place
+
 slice-abstract:
-	$(call layout_flow,rop_slice) ABSTRACT_SOURCE=3_place do-generate_abstract
+	TIMING_VIEWS=1 $(call layout_flow,rop_slice) ABSTRACT_SOURCE=3_place do-generate_abstract
 
 # checks of a placed level and of the small bad inputs in tests/cases
 LAYOUT_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \

@@ -51,17 +51,8 @@ proc setting {name} {
 puts "$level from [file tail $design]"
 
 # outline on the common period of the M5 pin grid and the reserved M6 and M7 tracks
-proc gcd {a b} {
-  while {$b != 0} {
-    lassign [list $b [expr {$a % $b}]] a b
-  }
-  return $a
-}
-set outline_grid [$tech getManufacturingGrid]
-foreach {layer_name multiple} {M5 1 M6 4 M7 4} {
-  set period [expr {[[$tech findLayer $layer_name] getPitch] * $multiple}]
-  set outline_grid [expr {$outline_grid * $period / [gcd $outline_grid $period]}]
-}
+source [file join [file dirname [info script]] .. flow rules outline.tcl]
+set outline_grid [outline_grid]
 check {[$die xMin] == 0 && [$die yMin] == 0 && [$die dx] % $outline_grid == 0 && [$die dy] % $outline_grid == 0} \
   "die [um [$die dx]] x [um [$die dy]] um at the origin, on the [um $outline_grid] um grid"
 

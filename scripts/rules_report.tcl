@@ -12,6 +12,7 @@ if {[file extension $design] eq ".odb"} {
   read_def $design
 }
 
+source [file join [file dirname [info script]] .. flow rules outline.tcl]
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$tech getDbUnitsPerMicron]
@@ -162,26 +163,31 @@ foreach layer_name $::env(RESERVED_TRACK_LAYERS) {
     fail "[expr {$hits - 20}] more shapes on reserved $layer_name tracks"
   }
 
-  # each reserved track carries a routing blockage across the die
-  set blocked 0
+  # each reserved track carries routing blockages along the whole die outline
+  set covered {}
   foreach obstruction [$block getObstructions] {
     set box [$obstruction getBBox]
     if {[$box getTechLayer] ne $layer} {
       continue
     }
-    set low [expr {$horizontal ? [$box yMin] : [$box xMin]}]
-    set high [expr {$horizontal ? [$box yMax] : [$box xMax]}]
-    set span_low [expr {$horizontal ? [$box xMin] : [$box yMin]}]
-    set span_high [expr {$horizontal ? [$box xMax] : [$box yMax]}]
-    set die_low [expr {$horizontal ? [$die xMin] : [$die yMin]}]
-    set die_high [expr {$horizontal ? [$die xMax] : [$die yMax]}]
-    set centre [expr {($low + $high) / 2}]
-    if {($centre - $first) % $period == 0 && $span_low <= $die_low && $span_high >= $die_high} {
+    set centre [expr {$horizontal ? ([$box yMin] + [$box yMax]) / 2 : ([$box xMin] + [$box xMax]) / 2}]
+    set length [expr {$horizontal ? [$box dx] : [$box dy]}]
+    if {($centre - $first) % $period == 0} {
+      dict incr covered $centre $length
+    }
+  }
+  set blocked 0
+  for {set centre $first} {$centre <= [lindex $tracks end]} {incr centre $period} {
+    set length 0
+    foreach span [outline_spans $horizontal $centre] {
+      incr length [expr {[lindex $span 1] - [lindex $span 0]}]
+    }
+    if {[dict exists $covered $centre] && [dict get $covered $centre] >= $length} {
       incr blocked
     }
   }
   if {$blocked < $count} {
-    fail "$layer_name: [expr {$count - $blocked}] of $count reserved tracks have no blockage across the die"
+    fail "$layer_name: [expr {$count - $blocked}] of $count reserved tracks are not blocked along the whole outline"
   }
   say "  $layer_name: $count reserved tracks at [um $first] + [um $period] n um, [llength $shapes] shapes checked, $hits on reserved tracks, $blocked blocked"
 }

@@ -7,18 +7,8 @@ set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$tech getDbUnitsPerMicron]
 
-proc gcd {a b} {
-  while {$b != 0} {
-    lassign [list $b [expr {$a % $b}]] a b
-  }
-  return $a
-}
-
-set outline_grid [$tech getManufacturingGrid]
-foreach {layer_name multiple} {M5 1 M6 4 M7 4} {
-  set period [expr {[[$tech findLayer $layer_name] getPitch] * $multiple}]
-  set outline_grid [expr {$outline_grid * $period / [gcd $outline_grid $period]}]
-}
+source [file join $::env(LAYOUT_DIR) rules outline.tcl]
+set outline_grid [outline_grid]
 
 # cell area after the scan swap
 set cell_area 0
