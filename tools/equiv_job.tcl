@@ -1,5 +1,5 @@
-lassign $argv top clocks
-set libs [lrange $argv 2 end]
+lassign $argv top clocks resets findings
+set libs [lrange $argv 4 end]
 
 proc quoted {words} {
     return "\[[join [lmap word $words {string cat ' $word '}] {, }]\]"
@@ -12,9 +12,16 @@ puts "verilog_design1_top: '$top'"
 puts "verilog_design2_top: '$top'"
 puts "liberty_files: [quoted $libs]"
 puts "mode: replace"
-puts "golden_x: free"
+
+# x in the reference, such as a read past the end of an array, may take any value in the netlist
+set channel [open $findings]
+set unknown [regexp -line {^(x|undriven|full_case|parallel_case) } [read $channel]]
+close $channel
+puts "golden_x: [expr {$unknown ? {dont_care} : {free}}]"
 puts "coarse_cells: true"
 puts "clock: [quoted $clocks]"
+puts "reset: {[join [lmap reset $resets {string cat $reset ": 0"}] {, }]}"
+puts "reset_cycles: 4"
 puts "constants: {scan_en: 0}"
 puts "hints: [quoted in/stages]"
 puts "threads: 4"

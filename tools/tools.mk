@@ -36,7 +36,7 @@ $(eval $(call synth_level,dione_rop,gpu_rst_n fab_rst_n,rop_slice,$(SLICE_VIEW))
 synth-slice: $(BUILD)/synth/rop_slice/rop_slice.v
 synth-top: $(BUILD)/synth/dione_rop/dione_rop.v
 
-# equivalence of a netlist with the RTL: name, netlist, clocks, black boxes
+# equivalence of a netlist with the RTL: name, netlist, clocks, black boxes, resets
 # The checker refuses paths through a link and inputs in its own folder, so it runs in the real folder below build.
 EQUIV_DIR = $(realpath $(BUILD))/equiv/$(1)
 
@@ -50,15 +50,15 @@ equiv-$(1): $(2)
 	    -o $(call EQUIV_DIR,$(1))/in/ref.v $$(call design_files,$(1)) > $(call EQUIV_DIR,$(1))/ref.log 2>&1 \
 	    || { tail -20 $(call EQUIV_DIR,$(1))/ref.log; exit 1; }
 	tclsh tools/drop_ports.tcl $(2) $(call EQUIV_DIR,$(1))/in/net.v $(1) scan_out
-	tclsh tools/equiv_job.tcl $(1) "$(3)" $(SLOW_LIBS) > $(call EQUIV_DIR,$(1))/job.yaml
+	tclsh tools/equiv_job.tcl $(1) "$(3)" "$(5)" $(call EQUIV_DIR,$(1))/in/ref.found $(SLOW_LIBS) > $(call EQUIV_DIR,$(1))/job.yaml
 	cd $(call EQUIV_DIR,$(1)) && TMPDIR=/tmp $(EQUIV) --config job.yaml > equiv.log 2>&1; \
 	    status=$$$$?; tail -3 equiv.log; exit $$$$status
 endef
 
 EQUIV_NETLIST_rop_slice ?= $(BUILD)/synth/rop_slice/rop_slice.v
 EQUIV_NETLIST_dione_rop ?= $(BUILD)/synth/dione_rop/dione_rop.v
-$(eval $(call equiv_level,rop_slice,$(EQUIV_NETLIST_rop_slice),gpu_clk,))
-$(eval $(call equiv_level,dione_rop,$(EQUIV_NETLIST_dione_rop),gpu_clk fab_clk,rop_slice))
+$(eval $(call equiv_level,rop_slice,$(EQUIV_NETLIST_rop_slice),gpu_clk,,gpu_rst_n))
+$(eval $(call equiv_level,dione_rop,$(EQUIV_NETLIST_dione_rop),gpu_clk fab_clk,rop_slice,gpu_rst_n fab_rst_n))
 
 # every run of the top's testbench on the RTL
 sim:
