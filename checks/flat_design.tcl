@@ -1,0 +1,37 @@
+foreach name {CHECK_LIBS CHECK_TOP CHECK_TOP_NETLIST CHECK_TOP_SPEF CHECK_BLOCK CHECK_BLOCK_NETLIST CHECK_BLOCK_SPEF CHECK_SDC} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    puts "$::check_name: FAIL, $name is not set"
+    exit 1
+  }
+}
+foreach path [concat $::env(CHECK_LIBS) $::env(CHECK_TOP_NETLIST) $::env(CHECK_TOP_SPEF) \
+    $::env(CHECK_BLOCK_NETLIST) $::env(CHECK_BLOCK_SPEF) $::env(CHECK_SDC)] {
+  if {![file readable $path]} {
+    puts "$::check_name: FAIL, cannot read $path"
+    exit 1
+  }
+}
+
+foreach lib $::env(CHECK_LIBS) {
+  read_liberty $lib
+}
+read_verilog $::env(CHECK_BLOCK_NETLIST)
+read_verilog $::env(CHECK_TOP_NETLIST)
+link_design $::env(CHECK_TOP)
+
+# each copy of the block gets its own parasitics under its instance path
+set copies [get_cells -filter "ref_name==$::env(CHECK_BLOCK)"]
+if {[llength $copies] == 0} {
+  puts "$::check_name: FAIL, no instance of $::env(CHECK_BLOCK) in $::env(CHECK_TOP)"
+  exit 1
+}
+read_spef $::env(CHECK_TOP_SPEF)
+foreach copy $copies {
+  read_spef -path [get_full_name $copy] $::env(CHECK_BLOCK_SPEF)
+}
+
+foreach sdc $::env(CHECK_SDC) {
+  source $sdc
+}
+set_propagated_clock [all_clocks]
+puts "$::check_name: $::env(CHECK_TOP) with [llength $copies] copies of $::env(CHECK_BLOCK), [llength [get_cells -hierarchical *]] instances"
