@@ -1,6 +1,9 @@
 include tools/checks-tools.mk
 
 CHECKS_BUILD ?= $(BUILD)/checks
+
+# the scripts import a module of their own, whose byte code must not land in the source tree
+export PYTHONDONTWRITEBYTECODE := 1
 CHECK_CASES := tests/cases/checks
 CHECK_KIT_MODELS := $(PLATFORM_DIR)/verilog/stdcell
 CHECK_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
