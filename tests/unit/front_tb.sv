@@ -73,6 +73,7 @@ module front_tb;
 
   // units under test
   logic              port_ready [2];
+  logic              cmd_taken [2];
   logic              cmd_valid [2];
   logic [2:0]        cmd_slice [2];
   logic [4:0]        cmd_block [2];
@@ -125,6 +126,7 @@ module front_tb;
       .tile_open      (tile_open),
       .cfg_synced     (cfg_synced),
       .space_ok       (space_ok),
+      .cmd_taken      (cmd_taken[p]),
       .cmd_valid      (cmd_valid[p]),
       .cmd_slice      (cmd_slice[p]),
       .cmd_block      (cmd_block[p]),
@@ -138,12 +140,14 @@ module front_tb;
   distributor u_distributor (
     .clk         (clk),
     .rst_in_n    (rst_n),
+    .cmd0_taken  (cmd_taken[0]),
     .cmd0_valid  (cmd_valid[0]),
     .cmd0_slice  (cmd_slice[0]),
     .cmd0_block  (cmd_block[0]),
     .cmd0_pixels (cmd_pixels[0]),
     .cmd0_color  (cmd_color[0]),
     .cmd0_mask   (cmd_mask[0]),
+    .cmd1_taken  (cmd_taken[1]),
     .cmd1_valid  (cmd_valid[1]),
     .cmd1_slice  (cmd_slice[1]),
     .cmd1_block  (cmd_block[1]),
@@ -338,6 +342,8 @@ module front_tb;
   logic [7:0] expect_err_x;
   logic [7:0] expect_err_y;
   logic [15:0] expect_tile_count;
+  logic     count_pending;
+  logic     report_counted;
   logic     rst_q;
   logic     synced_q;
   logic     enable_q;
@@ -385,6 +391,8 @@ module front_tb;
     error_next = 1'b0;
     expect_err_valid = 1'b0;
     expect_tile_count = '0;
+    count_pending = 1'b0;
+    report_counted = 1'b0;
     bubble_open = 1'b0;
   endtask
 
@@ -536,7 +544,7 @@ module front_tb;
           tile = reports.pop_front();
           if (bin_done_x != tile.x || bin_done_y != tile.y) fail("done report coordinates");
         end
-        expect_tile_count++;
+        report_counted = 1'b1;
       end
 
       // error record, clear first
@@ -617,6 +625,13 @@ module front_tb;
       error_next = $urandom_range(99) < error_percent;
       code_next = 2'd2 + 2'($urandom_range(1));
     end
+
+    // the tile count follows a taken report by one edge
+    if (count_pending) begin
+      expect_tile_count++;
+    end
+    count_pending = report_counted;
+    report_counted = 1'b0;
 
     // reset
     if (!rst_n) begin
@@ -854,6 +869,28 @@ module front_tb;
     wait_idle(4000);
 
 
+    // port 1 alone into a stalled queue
+    drain_percent[5] = 0;
+    new_descriptor();
+    phase_start = accepted_slice[5];
+    for (int i = 0; i < 20; i++) begin
+      f = random_fragment();
+      f.quad_x = 5'd2 | (5'($urandom_range(3)) << 3) | 5'($urandom_range(1));
+      f.quad_y = 5'd2 | (5'($urandom_range(7)) << 2) | 5'($urandom_range(1));
+      f.rate = 3'd6;
+      f.coverage = 16'hffff;
+      f.mask = 4'hf;
+      port_queue1.push_back(f);
+    end
+    f.coverage = '0;
+    f.tile_end = 1'b1;
+    port_queue0.push_back(f);
+    port_queue1.push_back(f);
+    repeat (100) @(posedge clk);
+    if (accepted_slice[5] - phase_start != 6) fail($sformatf("%0d commands taken for a stalled slice from one port, expected 6", accepted_slice[5] - phase_start));
+    drain_percent[5] = 70;
+    wait_idle(4000);
+
     // swap into a full queue, with the slice's last credit spent by the tile start
     drain_percent[5] = 0;
     phase_start = accepted_slice[5];
@@ -936,8 +973,10 @@ module front_tb;
       for (int t = 0; t < 3; t++) begin
         random_tile($urandom_range(300), $urandom_range(300));
       end
+      done_ready_percent = (r % 2 == 0) ? 0 : 5;
       repeat ($urandom_range(600)) @(posedge clk);
       apply_reset(2 + $urandom_range(2));
+      done_ready_percent = 5;
       random_tile($urandom_range(100), $urandom_range(100));
       wait_idle(20000);
     end
