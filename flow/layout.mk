@@ -22,12 +22,12 @@ layout_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 # The flow starts from the synthesized netlist and a constraint file that
 # sources the level's own, so that the files it sources are found beside it.
-# A change of the netlist or of any constraint file clears every stage of
-# that level.
+# A change of the netlist, of a constraint file or of a layout script clears
+# every stage of that level.
 define layout_inputs
 mkdir -p $(LAYOUT_BUILD)/inputs/$(1)
 cp $(2) $(LAYOUT_BUILD)/inputs/$(1)/netlist.v
-{ sha256sum $(basename $(basename $(3))).* | sed 's/^/# /'; echo 'source $(abspath $(3))'; } > $(LAYOUT_BUILD)/inputs/$(1)/constraints.sdc
+{ sha256sum $(basename $(basename $(3))).* $(LAYOUT_DIR)/$(1)/* $(LAYOUT_DIR)/rules/* $(LAYOUT_DIR)/scan/* | sed 's/^/# /'; echo 'source $(abspath $(3))'; } > $(LAYOUT_BUILD)/inputs/$(1)/constraints.sdc
 cmp -s $(LAYOUT_BUILD)/inputs/$(1)/netlist.v $(call layout_results,$(1))/1_2_yosys.v && \
   cmp -s $(LAYOUT_BUILD)/inputs/$(1)/constraints.sdc $(call layout_results,$(1))/1_2_yosys.sdc || \
   { rm -rf $(foreach kind,results logs objects reports,$(LAYOUT_BUILD)/$(kind)/asap7/$(1)) && \
@@ -36,7 +36,7 @@ cmp -s $(LAYOUT_BUILD)/inputs/$(1)/netlist.v $(call layout_results,$(1))/1_2_yos
     cp $(LAYOUT_BUILD)/inputs/$(1)/constraints.sdc $(call layout_results,$(1))/1_2_yosys.sdc; }
 endef
 
-.PHONY: slice-floorplan slice-place slice-abstract slice-def slice-image
+.PHONY: slice-floorplan slice-place slice-abstract
 slice-floorplan:
 	$(call layout_inputs,rop_slice,$(SLICE_NETLIST),$(SLICE_SDC))
 	$(call layout_flow,rop_slice) floorplan
@@ -62,8 +62,9 @@ LAYOUT_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x32.lef
 SLICE_RULES = RESERVED_TRACK_LAYERS=M6 CLOCK_TRUNK_LAYERS='M5 M6' CLOCK_PORTS=gpu_clk
+TOP_RULES = RESERVED_TRACK_LAYERS='M6 M7' CLOCK_TRUNK_LAYERS='M6 M7' CLOCK_PORTS='gpu_clk fab_clk'
 
-.PHONY: slice-rules slice-check layout-cases
+.PHONY: slice-rules slice-check top-rules top-check layout-cases
 slice-rules:
 	RULES_DESIGN=$(call layout_results,rop_slice)/3_place.odb RULES_REPORT=$(LAYOUT_BUILD)/reports/rop_slice.rules.txt \
 	  $(SLICE_RULES) $(OPENROAD_EXE) -exit $(LAYOUT_ROOT)/scripts/rules_report.tcl
@@ -71,6 +72,29 @@ slice-rules:
 slice-check:
 	CHECK_DESIGN=$(call layout_results,rop_slice)/3_place.odb CHECK_CONFIG=$(LAYOUT_DIR)/rop_slice/config.mk \
 	  $(OPENROAD_EXE) -exit $(LAYOUT_ROOT)/scripts/floorplan_check.tcl
+
+top-rules:
+	RULES_DESIGN=$(call layout_results,dione_rop)/3_place.odb RULES_REPORT=$(LAYOUT_BUILD)/reports/dione_rop.rules.txt \
+	  $(TOP_RULES) $(OPENROAD_EXE) -exit $(LAYOUT_ROOT)/scripts/rules_report.tcl
+
+top-check:
+	CHECK_DESIGN=$(call layout_results,dione_rop)/3_place.odb CHECK_CONFIG=$(LAYOUT_DIR)/dione_rop/config.mk \
+	  $(OPENROAD_EXE) -exit $(LAYOUT_ROOT)/scripts/floorplan_check.tcl
+
+# placed design as DEF, and its picture drawn by the open viewer
+define layout_picture
+LAYOUT_DB=$(call layout_results,$(1))/3_place.odb LAYOUT_DEF=$(LAYOUT_BUILD)/$(1).place.def \
+  $(OPENROAD_EXE) -exit $(LAYOUT_DIR)/export_def.tcl
+QT_QPA_PLATFORM=offscreen LAYOUT_LEFS='$(LAYOUT_LEFS) $(2)' LAYOUT_DEF=$(LAYOUT_BUILD)/$(1).place.def \
+  LAYOUT_IMAGE=$(LAYOUT_BUILD)/$(1).place.png LAYOUT_RESOLUTION=$(3) $(VIEWER_EXE) -exit -no_init $(LAYOUT_DIR)/image.tcl
+endef
+
+.PHONY: slice-image top-image
+slice-image:
+	$(call layout_picture,rop_slice,,0.1)
+
+top-image:
+	$(call layout_picture,dione_rop,$(call layout_results,rop_slice)/rop_slice.lef,0.5)
 
 # Each case names on its first line what the check must print. Every case but
 # the clean one must also make the check fail.

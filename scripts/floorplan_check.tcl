@@ -92,11 +92,26 @@ foreach inst [$block getInsts] {
   }
 }
 set core_area [expr {double([$core dx]) * [$core dy]}]
+set points [outline_points]
+if {[llength $points] > 4} {
+  # an L outline counts its own area, less the core margin along its edges
+  set area 0.0
+  for {set i 0} {$i < [llength $points]} {incr i} {
+    lassign [lindex $points $i] x0 y0
+    lassign [lindex $points [expr {($i + 1) % [llength $points]}]] x1 y1
+    set area [expr {$area + double($x0) * $y1 - double($x1) * $y0}]
+  }
+  set core_area [expr {abs($area) / 2 * $core_area / (double([$die dx]) * [$die dy])}]
+}
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 check {$unplaced == 0} "$unplaced unplaced instances"
 set target [setting TARGET_UTILIZATION]
-check {$target ne "" && $utilization >= $target - 5 && $utilization <= $target + 5} \
-  [format "utilization %.1f%% against the floorplan's %s%% (5 points either way)" $utilization $target]
+if {$level eq "rop_slice"} {
+  check {$target ne "" && $utilization >= $target - 5 && $utilization <= $target + 5} \
+    [format "utilization %.1f%% against the floorplan's %s%% (5 points either way)" $utilization $target]
+} else {
+  check {$utilization <= 100} [format "utilization %.1f%% of the L, slices included" $utilization]
+}
 
 # macros and their keep-out
 set halo [expr {int([expr {[setting MACRO_ROWS_HALO_X] eq "" ? 2 : [setting MACRO_ROWS_HALO_X]}] * $dbu)}]
@@ -170,6 +185,70 @@ if {$level eq "rop_slice"} {
   check {[llength $misplaced] == 0} "$signal_pins signal pins on M5 tracks of the north edge, east half[expr {[llength $misplaced] ? {: not } : {}}][join [lrange $misplaced 0 5]]"
 }
 
+if {$level eq "dione_rop"} {
+  # L with the notch to the north-east, nothing placed in it
+  lassign [inside_corner] leg_x leg_y
+  check {[llength $points] == 6 && $leg_x % $outline_grid == 0 && $leg_y % $outline_grid == 0} \
+    "L outline, inside corner at ([um $leg_x] [um $leg_y])"
+  set in_notch 0
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[$box xMax] > $leg_x && [$box yMax] > $leg_y} {
+      incr in_notch
+    }
+  }
+  check {$in_notch == 0} "$in_notch instances in the notch"
+
+  # slices R0 on the outline grid, 0 to 3 northwards and 4 to 7 eastwards
+  set previous {}
+  for {set index 0} {$index < 8} {incr index} {
+    set inst [$block findInst u_slice$index]
+    if {$inst eq "NULL"} {
+      check 0 "u_slice$index is placed"
+      continue
+    }
+    set box [$inst getBBox]
+    set vertical [expr {$index < 4}]
+    set good [expr {[$inst getOrient] eq "R0" && [$box xMin] % $outline_grid == 0 && [$box yMin] % $outline_grid == 0}]
+    set leg_ok [expr {$vertical ? [$box xMax] <= $leg_x && [$box yMin] >= $leg_y : [$box yMax] <= $leg_y && [$box xMin] >= $leg_x}]
+    set gap 0
+    if {$index != 0 && $index != 4} {
+      set gap [expr {$vertical ? [$box yMin] - [$previous yMax] : [$box xMin] - [$previous xMax]}]
+    }
+    check {$good && $leg_ok && $gap >= 0 && $gap <= 12 * $dbu} \
+      "u_slice$index [$inst getOrient] at ([um [$box xMin]] [um [$box yMin]]) in the [expr {$vertical ? {vertical} : {horizontal}}] leg, channel [um $gap] um"
+    set previous $box
+  }
+
+  # pins by interface
+  set misplaced {}
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      set layers {}
+      foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+          lappend layers [[$box getTechLayer] getName]
+        }
+      }
+      check {[llength $layers] > 0 && [lsort -unique $layers] eq "M9"} "supply pins of $name on M9"
+      continue
+    }
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    switch -glob $name {
+      frag* {set good [expr {[$box xMin] == 0 && [$box yMax] <= $leg_y}]}
+      axi_* - ahb_* - fab_* - scan_* {set good [expr {[$box yMin] == 0 && [$box xMax] <= $leg_x}]}
+      bin_tile_* - gpu_clk {set good [expr {[$box yMax] == $leg_y && [$box xMin] >= $leg_x}]}
+      bin_done_* - gpu_rst_n {set good [expr {[$box xMax] == $leg_x && [$box yMin] >= $leg_y}]}
+      default {set good 0}
+    }
+    if {!$good} {
+      lappend misplaced $name
+    }
+  }
+  check {[llength $misplaced] == 0} "pins on their edges[expr {[llength $misplaced] ? {: not } : {}}][join [lrange $misplaced 0 5]]"
+}
+
 # scan chains, traced from each scan input through the scan pins
 proc follow {net} {
   # loads of a net behind buffers that repair may have put in, as pin or port
@@ -218,10 +297,17 @@ foreach inst [$block getInsts] {
   }
 }
 check {[llength $plain_flops] == 0} "$scan_flops scan flip-flops, [llength $plain_flops] plain ones outside the scan exclusions [lrange $plain_flops 0 3]"
-set chains [setting SCAN_CHAINS]
+if {[setting SCAN_CHAIN_CLOCKS] ne ""} {
+  set chain_list [dict keys [setting SCAN_CHAIN_CLOCKS]]
+} else {
+  set chain_list {}
+  for {set chain 0} {$chain < [setting SCAN_CHAINS]} {incr chain} {
+    lappend chain_list $chain
+  }
+}
 set on_chain {}
 set lengths {}
-for {set chain 0} {$chain < $chains} {incr chain} {
+foreach chain $chain_list {
   set input [$block findBTerm "scan_in\[$chain\]"]
   set length 0
   set ended 0
@@ -252,7 +338,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   check {$ended} "chain $chain runs from scan_in\[$chain\] to scan_out\[$chain\] through $length flip-flops"
 }
 check {[dict size $on_chain] == $scan_flops} "[dict size $on_chain] of $scan_flops scan flip-flops on a chain"
-if {[llength $lengths]} {
+if {[llength $lengths] && [setting SCAN_CHAIN_CLOCKS] eq ""} {
   set lengths [lsort -integer $lengths]
   check {[lindex $lengths end] - [lindex $lengths 0] <= 1} "chain lengths $lengths, balanced within one"
 }

@@ -9,18 +9,23 @@ set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set die [$block getDieArea]
 set core [$block getCoreArea]
-lassign [inside_corner] leg -
-set length [$die xMax]
-set slice_top 0
+lassign [inside_corner] leg_x leg_y
+set slice_east 0
+set slice_north 0
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "rop_slice" && [[$inst getBBox] xMin] < $leg} {
-    set slice_top [expr {max($slice_top, [[$inst getBBox] xMax])}]
+  if {[[$inst getMaster] getName] eq "rop_slice"} {
+    set box [$inst getBBox]
+    if {[$box xMin] < $leg_x} {
+      set slice_east [expr {max($slice_east, [$box xMax])}]
+    } else {
+      set slice_north [expr {max($slice_north, [$box yMax])}]
+    }
   }
 }
 
-set notch [list $leg $leg $length $length]
-set vertical_slices [list 0 $leg $slice_top $length]
-set horizontal_slices [list $leg 0 $length $slice_top]
+set notch [list $leg_x $leg_y [$die xMax] [$die yMax]]
+set vertical_slices [list 0 $leg_y $slice_east [$die yMax]]
+set horizontal_slices [list $leg_x 0 [$die xMax] $slice_north]
 set die_box [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
 set core_box [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
 

@@ -8,8 +8,7 @@ set tech [ord::get_db_tech]
 set dbu [$tech getDbUnitsPerMicron]
 source [file join $::env(LAYOUT_DIR) rules outline.tcl]
 set die [$block getDieArea]
-lassign [inside_corner] leg -
-set length [$die xMax]
+lassign [inside_corner] leg_x leg_y
 set margin [expr {4 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
 
 # ports of the groups, in order
@@ -79,7 +78,7 @@ foreach bterm [$block getBTerms] {
 }
 
 set corner_gap [expr {2 * $margin}]
-place_edge $fragments M4 east [$die xMin] [expr {$leg - $margin}] $margin
-place_edge $south M5 north [$die yMin] $margin [expr {$leg - $margin}]
-place_edge $descriptor M5 south $leg [expr {$leg + $corner_gap}] $length
-place_edge $done M4 west $leg [expr {$leg + $corner_gap}] $length
+place_edge $fragments M4 east [$die xMin] [expr {$leg_y - $margin}] $margin
+place_edge $south M5 north [$die yMin] $margin [expr {$leg_x - $margin}]
+place_edge $descriptor M5 south $leg_y [expr {$leg_x + $corner_gap}] [$die xMax]
+place_edge $done M4 west $leg_x [expr {$leg_y + $corner_gap}] [$die yMax]

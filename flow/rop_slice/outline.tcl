@@ -1,5 +1,5 @@
-# The slice is a square sized for TARGET_UTILIZATION of cells, taps and
-# SRAMs over the core. Its side is a multiple of the common period of the M5
+# The slice is sized for TARGET_UTILIZATION of cells, taps and SRAMs over
+# the core. Its sides are multiples of the common period of the M5
 # pin grid and the reserved M6 and M7 track pattern, so every copy at the top
 # sits on the same tracks.
 set db [ord::get_db]
@@ -43,16 +43,20 @@ for {set pass 0} {$pass < 3} {incr pass} {
   set side [expr {sqrt(($cell_area + $macro_area + $taps * $tap_area) / $utilization)}]
 }
 
-# two SRAMs and their halos stacked in a column
+# Two SRAMs and their halos stacked in a column set the least height. Where
+# that is more than the square's side the slice keeps that height and is made
+# narrower, so that utilization stays at the target.
 set column [expr {2 * $macro_height + 4 * $::env(MACRO_ROWS_HALO_Y) * $dbu}]
-set die_side [expr {max($side, $column) + 2 * $margin}]
-set die_side [expr {int(ceil($die_side / $outline_grid)) * $outline_grid}]
+set core_height [expr {max($side, $column)}]
+set core_width [expr {$side * $side / $core_height}]
+set die_height [expr {int(ceil(($core_height + 2 * $margin) / $outline_grid)) * $outline_grid}]
+set die_width [expr {int(ceil(($core_width + 2 * $margin) / $outline_grid)) * $outline_grid}]
 
-set die_um [expr {double($die_side) / $dbu}]
+set width_um [expr {double($die_width) / $dbu}]
+set height_um [expr {double($die_height) / $dbu}]
 set margin_um [expr {double($margin) / $dbu}]
-set core_um [expr {$die_um - $margin_um}]
-set ::env(DIE_AREA) "0 0 $die_um $die_um"
-set ::env(CORE_AREA) "$margin_um $margin_um $core_um $core_um"
-puts [format "outline: cells %.1f um2, SRAMs %.1f um2, taps about %.0f, grid %.3f um, die %.3f um square" \
+set ::env(DIE_AREA) "0 0 $width_um $height_um"
+set ::env(CORE_AREA) "$margin_um $margin_um [expr {$width_um - $margin_um}] [expr {$height_um - $margin_um}]"
+puts [format "outline: cells %.1f um2, SRAMs %.1f um2, taps about %.0f, grid %.3f um, die %.3f x %.3f um" \
   [expr {$cell_area / $dbu / $dbu}] [expr {$macro_area / $dbu / $dbu}] $taps \
-  [expr {double($outline_grid) / $dbu}] $die_um]
+  [expr {double($outline_grid) / $dbu}] $width_um $height_um]

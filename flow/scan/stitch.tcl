@@ -127,7 +127,7 @@ if {[info exists ::env(SCAN_CHAIN_CLOCKS)]} {
       }
     }
     set order [lsort -integer -index 0 $members]
-    set order [lsort -integer -index 1 -stable $order]
+    set order [lsort -integer -index 1 $order]
     connect_chain $chain $order
   }
 } else {
