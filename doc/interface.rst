@@ -161,7 +161,7 @@ AXI4 write master
 
 The port has no ``AWSIZE`` and ``AWBURST``. Every burst is INCR with beats of 16 bytes, the AXI defaults for a port without them. There are no read channels.
 
-Bursts. The W beats of a burst are sent only after its address was taken, and bursts are sent in address order within the payload. At most eight bursts wait for a response. ``axi_bready`` is high while at least one burst waits for its response.
+Bursts. The W beats of a burst are sent only after its address was taken, and bursts are sent in address order within the payload. At most eight bursts wait for a response. A burst whose ID differs from that of the bursts waiting for a response is held until they have all been answered, so responses always return in issue order. ``axi_bready`` is high while at least one burst waits for its response.
 
 Payload. The payload of tile t starts at ``PAYLOAD_BASE + t * 16384``. It holds the 256 blocks of the tile in raster order (block b = 16 * by + bx), each as its list of 32-bit words, packed densely with no gaps: word k of the payload is bytes 4k to 4k+3. It is sent as 16-beat INCR bursts at ``PAYLOAD_BASE + t * 16384 + 256 * n``, with a shorter last burst. All strobes are set except in the last beat, which sets the strobes of its whole words only. Bytes without a strobe have no defined value.
 
