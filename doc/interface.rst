@@ -304,9 +304,9 @@ Scan
      - shift enable, 0 in functional mode
    * - ``scan_in[5:0]``, ``scan_out[5:0]``
      - in, out
-     - chains 0 to 3 run through the slices and the top's ``gpu_clk`` registers, chain 4 holds ``gpu_clk`` registers of the top, chain 5 the ``fab_clk`` registers
+     - chains 0 to 3 run through the eight slices, chain 4 holds the top's ``gpu_clk`` registers and chain 5 its ``fab_clk`` registers
 
-In functional mode ``scan_en`` is held at 0 and ``scan_in`` is not used. Chains are stitched after placement, and their order is given in the layout's scan report.
+In functional mode ``scan_en`` is held at 0 and ``scan_in`` is not used. Chains are stitched after placement, and their order is given in the layout's scan report. The flip-flops of the two-stage synchronizers are left out of the chains. Every scan flip-flop of ASAP7 has only an inverted output, so a chain inverts the data at each flip-flop.
 
 Slice partition
 ---------------
