@@ -420,7 +420,7 @@ module rop_slice_tb;
     for (int index = 0; index < 1200; index++) begin
       send(KIND_WRITE, 5'($urandom), 16'hF << (4 * $urandom_range(0, 3)), 32'($urandom), 4'hF);
     end
-    idle(100);
+    wait (pending.size() < 1200 - 4);
     writes_before = writes_done;
     idle(1000);
     $display("plain single-quad writes in 1000 cycles: %0d", writes_done - writes_before);
