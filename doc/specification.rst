@@ -151,18 +151,18 @@ The merged word is written in the cycle after the read, straight from the read d
      - 8
      - edge 10
 
-Grant. The grant only reads the registered tags and step list of the lookup register, so no tag lookup sits in the grant cycle. The tags of a command are written at its grant. A command at the lookup stage while the one ahead is granted takes that command's new tags by forwarding. A command waits at the lookup stage until the one ahead has finished its steps, which keeps writes to one quad in order.
+Grant. The grant only reads the registered tags and step plan of the lookup register, so no tag lookup sits in the grant cycle. The plan is worked out for every tag value ahead of the tag read, and the input register and the FIFO head are looked up in parallel. A command stays in the lookup register until its last step, and later steps are decoded a cycle ahead into registers. Its tags are written as it leaves the lookup register, and the command looked up in that cycle takes them by forwarding. Writes to one quad therefore stay in order. A block write with a channel mask of 0 writes nothing and changes no tag.
 
-Forwarding of write data. ``bank_merge`` keeps, for each bank, the last word written and its address. A read step whose every read hits these registers is left out and the registers serve the data, so back-to-back masked writes to one pixel run at one command a cycle.
+Forwarding of write data. ``bank_merge`` keeps, for each bank, the last word written and its address. A read step of a FINE quad whose every read hits these registers is left out and the registers serve the data, so back-to-back masked writes to one pixel run at one command a cycle. The read of bank q in a first step always takes place.
 
-Swap and tile start. A swap flips the accumulating buffer and clears its tags as it passes the lookup stage, so a write right behind it reads CLEAR. It then waits at the grant stage until the command ahead has finished, and starts the encoder on the old buffer. A tile start sets the clear color of the accumulating buffer as it passes the lookup stage. Each buffer keeps its own clear color.
+Swap and tile start. A swap flips the accumulating buffer and clears its tags as it enters the lookup stage, so a write right behind it reads CLEAR. It leaves in the next cycle, once the command ahead has finished, and starts the encoder on the old buffer. A tile start sets the clear color of the accumulating buffer as it passes the lookup stage. Each buffer keeps its own clear color.
 
-Encoder reads take the bank cycles that block commands leave free: a read is granted when none of its banks is used by the step of that cycle. After 32 refused cycles in a row the encoder gets the next cycle that falls between two block commands. With a stream of commands that each use all four banks a slice then completes 32 in every 33 cycles, 970 per 1,000 cycles.
+Encoder reads take the bank cycles that block commands leave free: a read is granted when none of its banks is used by the step of that cycle. After 32 refused cycles in a row the encoder gets the next cycle in which no command starts, so its longest wait is 39 cycles, behind an 8-step command. With a stream of commands that each use all four banks a slice then completes 32 in every 33 cycles, 970 per 1,000 cycles.
 
 Encoder
 -------
 
-Classification pass. After a swap the encoder reads the encoding buffer quad by quad in address order, four pixels a cycle at ``ENCODE_LANES = 4``: a CLEAR quad needs no read, a COARSE quad one bank, a FINE quad four banks. It checks each pixel against the constant and plane rules of the Interface chapter as it goes, using a, b and c from quad 0 of the block, and sends each block's mode up as soon as the block's last quad is checked. 32 blocks take 128 cycles at four lanes and 256 at two.
+Classification pass. After a swap the encoder reads the encoding buffer quad by quad in address order, four pixels a cycle at ``ENCODE_LANES = 4``: a CLEAR quad needs no read, a COARSE quad one bank, a FINE quad four banks. It checks each pixel against the constant and plane rules of the Interface chapter as it goes, using a, b and c from quad 0 of the block, and sends each block's mode up as soon as the block's last quad is checked. A CLEAR quad takes its cycle without a read, so the pass takes 128 cycles at four lanes and 256 at two whatever the tags. At two lanes a FINE quad is read once and checked over two cycles. No range check of b and c is needed, because an exact plane over four pixels in a row already keeps them within -85 to 85.
 
 Payload. A block's pixels are captured into a holding slot while the block is classified, when a slot is free and every earlier block has been captured too. A captured block's payload words are sent into the slice's drain FIFO at the top as soon as the drain credits allow, two words a cycle. When the slots are full the pass goes on classifying without capture. After the pass, a second pass reads again from the first block that was not captured (one quad for a constant or plane block, all four for a raw one) and sends the rest. With ``HOLD_SLOTS = 3`` and eight drain entries at the top, each slice keeps its first four raw blocks, which is what the raster-order drain needs before the second pass can start. The encoding buffer is freed when the last word has been sent.
 
@@ -177,9 +177,17 @@ Tile sequencing. ``tile_seq`` takes a descriptor when the ``gpu_clk`` side has a
 
 Throughput. The ports keep two fragments a cycle while each tile takes at least as long to accumulate as the tile before it takes to drain. A fully raw tile drains in about 1,050 cycles, so the tile after it needs about 2,100 fragments for that. A tile shaded mostly at 2x2 and coarser accumulates faster than a raw one drains, and the ports then slow to the AXI rate. The three block modes and the 128-bit port set this bound.
 
-Packer. The packer keeps the 256 modes of the draining tile and a drain FIFO of ``DRAIN_DEPTH = 8`` entries for each slice. It writes the payload in raster block order, starting with block 0 as soon as its mode is known, taking up to four words a cycle from the FIFO of the block's owner, and writes the header last. It issues the address of a 16-beat burst once the modes known so far show that the payload reaches the burst's end, and the shorter last burst once all modes are known.
+Packer. The packer keeps the 256 modes of the draining tile and a drain FIFO of ``DRAIN_DEPTH = 8`` entries for each slice. It writes the payload in raster block order, starting with block 0 as soon as its mode is known, taking up to four words a cycle from the FIFO of the block's owner, and writes the header last. It issues the address of a 16-beat burst n once the words of the modes known so far reach 64(n+1), counting blocks of unknown mode as empty, and the shorter last burst and the header once all 256 modes are known. The word count of a drain entry follows from its block's mode, so the two-word flag of the link is not stored.
 
-Configuration. The fabric side copies its RW registers whole into a holding register without reset and runs a four-phase request and acknowledge handshake through two-stage synchronizers. The ``gpu_clk`` side takes the holding register into its shadow registers when it sees the request. The copy runs again as soon as the previous one has ended, so after either reset the whole set is copied again without any special case. Status comes back the same way.
+``axi_wr_master`` loads a new address only while the AW channel is empty, so it offers at most one address every two cycles, and sends the beats of a burst from the cycle after its address was taken. Responses are matched to bursts in issue order. ``header_sent``, ``tile_done`` and ``bresp_error`` come from flip-flops one cycle after their handshakes.
+
+Measured in the packer's unit testbench (``tests/unit/packer_tb.sv``): a fully raw tile took 1,047 cycles from ``drain_start`` to its last response with an always-ready slave.
+
+Configuration. The fabric side copies its RW registers whole into a holding register without reset and runs a four-phase request and acknowledge handshake through two-stage synchronizers. The ``gpu_clk`` side takes the holding register into its shadow registers when it sees the request. The copy runs again as soon as the previous one has ended, so after either reset the whole set is copied again without any special case. Status comes back the same way, and carries the ``gpu_clk`` side's ``synced`` flag for ``STATUS``.
+
+The request and acknowledge synchronizers and the receiving side's acknowledge reset to 1, so after a reset of either side nothing is loaded or taken until the other side has been seen idle. The status sender also waits 16 ``gpu_clk`` cycles after its reset before the first load, because the fabric side may still take a request that the reset cut short up to three ``fab_clk`` cycles later. An error clear travels as a bit of the copy that is set when any write of ``CTRL.err_clear`` has not yet been sent, so several clears within one copy give one clear. The ``gpu_clk`` shadows read 0 until the first copy after a reset. ``ahb_hrdata`` is decoded from the registers in the data phase with no read-data register.
+
+Measured in the unit testbench of the crossing: a register write reached the ``gpu_clk`` side within 9 ``fab_clk`` cycles, and status came back within 11, against 64.
 
 Sizing parameters
 -----------------
