@@ -1,6 +1,9 @@
 SYNTH := gatesyn
 EQUIV := eqcheck
 
+# the place-and-route tool runs the layout flow
+export OPENROAD_EXE := $(shell command -v laypnr)
+
 SYNTH_THREADS ?= 8
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 SLOW_LIBS := $(foreach vt,RVT LVT SLVT, \
