@@ -18,7 +18,8 @@ define stamp
 endef
 
 include tools/tools.mk
--include flow/layout.mk
+include flow/layout.mk
+include checks/checks.mk
 
 FORCE:
 
