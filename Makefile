@@ -20,6 +20,7 @@ endef
 include tools/tools.mk
 include flow/layout.mk
 include checks/checks.mk
+include ci.mk
 
 FORCE:
 
