@@ -61,31 +61,22 @@ placed-cases:
 	  echo "$$name: $$(grep -m1 -E "$$expect" $$log | sed 's/^ *//')"; \
 	done
 
-ci-place:
-	$(MAKE) --no-print-directory synth-slice
-	$(MAKE) --no-print-directory slice-place
-	$(MAKE) --no-print-directory slice-placed-views
-	$(MAKE) --no-print-directory slice-placed-check
-	$(MAKE) --no-print-directory placed-cases
-	$(MAKE) --no-print-directory slice-check slice-rules layout-cases
-
 # the placed slice against its RTL
 ci-equiv:
 	$(MAKE) --no-print-directory equiv-rop_slice EQUIV_NETLIST_rop_slice=$(PLACED_SLICE_NETLIST)
 
-# constraints of both levels at every mode and corner, the slice as placed and the top as synthesized
-ci-early:
+# constraints at every mode and corner, the slice as placed and the top as synthesized
+ci-early-slice:
 	signoff run signoff/rop_slice.toml -j $(CI_JOBS) --early $(PLACED_SLICE_DEF) --out $(BUILD)/signoff/ci-early-rop_slice
-	$(MAKE) --no-print-directory synth-top
+
+ci-early-top:
 	signoff run signoff/dione_rop.toml -j $(CI_JOBS) --early $(BUILD)/synth/dione_rop/dione_rop.v \
 	  --out $(BUILD)/signoff/ci-early-dione_rop
 
-# the project's own checks on their bad inputs
-ci-checks:
-	$(MAKE) --no-print-directory checks-bad
-
 # Every step runs even after one has failed, so that a run shows all that fails, and the run fails if any did.
-CI_STEPS = ci-function ci-place ci-equiv ci-early ci-checks
+CI_STEPS = ci-function \
+  synth-slice slice-place slice-placed-views slice-placed-check placed-cases slice-check slice-rules layout-cases \
+  ci-equiv ci-early-slice synth-top ci-early-top checks-bad
 
 ci:
 	@mkdir -p $(CI_BUILD)
@@ -96,10 +87,10 @@ ci:
 	  start=$$(date +%s); \
 	  if $(MAKE) --no-print-directory $$step; then result=pass; passed=$$((passed + 1)); \
 	  else result=FAIL; failed=$$((failed + 1)); fi; \
-	  printf '%-12s %-5s %5d s\n' $$step $$result $$(($$(date +%s) - start)) >> $(CI_BUILD)/steps.txt; \
+	  printf '%-20s %-5s %5d s\n' $$step $$result $$(($$(date +%s) - start)) >> $(CI_BUILD)/steps.txt; \
 	done; \
 	cat $(CI_BUILD)/steps.txt; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-.PHONY: ci ci-function ci-place ci-equiv ci-early ci-checks slice-placed-views slice-placed-check placed-cases
+.PHONY: ci ci-function ci-equiv ci-early-slice ci-early-top slice-placed-views slice-placed-check placed-cases
