@@ -25,6 +25,7 @@ puts "[$block getName] from [file tail $design]"
 redirect_string_begin
 set sdc_error [catch {read_sdc $::env(PLACED_SDC)} sdc_message]
 set sdc_log [redirect_string_end]
+puts -nonewline $sdc_log
 set unmatched 0
 foreach line [split $sdc_log \n] {
   if {[string match "*not found*" $line]} {
