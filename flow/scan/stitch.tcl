@@ -146,4 +146,7 @@ if {[info exists ::env(SCAN_CHAIN_CLOCKS)]} {
   }
 }
 close $::scan_report
+
+# the chain-end buffers join the supply nets
+global_connect
 puts "scan stitch: [llength $flops] flip-flops"
