@@ -18,12 +18,14 @@ layout_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(LAYOUT_DIR)/$(1)/config.mk WORK_HOME=$(LAYOUT_BUILD) \
   NUM_CORES=$(LAYOUT_THREADS) OPENROAD_EXE=$(OPENROAD_EXE) \
   DONT_USE_CELLS='$(LAYOUT_DONT_USE)' $(LAYOUT_FLOW_ARGS) \
-  -o $(call layout_results,$(1))/1_2_yosys.v -o $(call layout_results,$(1))/1_2_yosys.sdc
+  -o $(call layout_results,$(1))/1_2_yosys.v -o $(call layout_results,$(1))/1_2_yosys.sdc \
+  $(addprefix -o ,$(wildcard $(LAYOUT_DIR)/$(1)/*.tcl $(LAYOUT_DIR)/rules/*.tcl $(LAYOUT_DIR)/scan/*.tcl))
 
 # The flow starts from the synthesized netlist and a constraint file that
 # sources the level's own, so that the files it sources are found beside it.
 # A change of the netlist, of a constraint file or of a layout script clears
-# every stage of that level.
+# every stage of that level. The scripts are passed to the flow as old files,
+# so that a new date alone reruns no stage.
 define layout_inputs
 mkdir -p $(LAYOUT_BUILD)/inputs/$(1)
 cp $(2) $(LAYOUT_BUILD)/inputs/$(1)/netlist.v
@@ -45,6 +47,19 @@ slice-place:
 	$(call layout_inputs,rop_slice,$(SLICE_NETLIST),$(SLICE_SDC))
 	$(call layout_flow,rop_slice) place
 
+.PHONY: slice-cts slice-route slice-final
+slice-cts:
+	$(call layout_inputs,rop_slice,$(SLICE_NETLIST),$(SLICE_SDC))
+	$(call layout_flow,rop_slice) cts
+
+slice-route:
+	$(call layout_inputs,rop_slice,$(SLICE_NETLIST),$(SLICE_SDC))
+	$(call layout_flow,rop_slice) route
+
+slice-final:
+	$(call layout_inputs,rop_slice,$(SLICE_NETLIST),$(SLICE_SDC))
+	$(call layout_flow,rop_slice) finish
+
 .PHONY: top-floorplan top-place
 top-floorplan:
 	$(call layout_inputs,dione_rop,$(TOP_NETLIST),$(TOP_SDC))
@@ -57,6 +72,47 @@ top-place:
 slice-abstract:
 	TIMING_VIEWS=1 $(call layout_flow,rop_slice) ABSTRACT_SOURCE=3_place do-generate_abstract
 
+# Hand-off views of the routed slice in build/layout/views/rop_slice: DEF, GDS,
+# netlist, parasitics, abstract, pin order, and a timing model for each corner,
+# each written in a session of its own so that no corner's delays reach
+# another's model.
+SLICE_RESULTS = $(call layout_results,rop_slice)
+SLICE_VIEWS = $(LAYOUT_BUILD)/views/rop_slice
+VIEW_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+view_libs = $(foreach vt,RVT LVT SLVT, \
+    $(VIEW_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+    $(VIEW_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+    $(VIEW_LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+    $(VIEW_LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+    $(VIEW_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib) \
+    $(VIEW_LIB_DIR)/fakeram7_256x32.lib
+VIEW_CORNER_slow = SS
+VIEW_CORNER_fast = FF
+
+$(SLICE_VIEWS)/rop_slice.def: $(SLICE_RESULTS)/6_final.odb
+	@mkdir -p $(@D)
+	LAYOUT_DB=$< LAYOUT_DEF=$@ $(OPENROAD_EXE) -exit $(LAYOUT_DIR)/export_def.tcl > $(@D)/export_def.log 2>&1 \
+	  || { tail -20 $(@D)/export_def.log; exit 1; }
+	cp $(SLICE_RESULTS)/6_final.gds $(SLICE_RESULTS)/6_final.v $(SLICE_RESULTS)/6_final.spef $(@D)/
+	cd $(@D) && mv 6_final.gds rop_slice.gds && mv 6_final.v rop_slice.v && mv 6_final.spef rop_slice.spef
+
+$(SLICE_VIEWS)/rop_slice_slow.lib: $(SLICE_RESULTS)/6_final.odb
+	@mkdir -p $(@D)
+	TIMING_VIEWS=1 VIEW_LIBS='$(call view_libs,SS)' VIEW_CORNER=slow VIEW_DB=$< VIEW_SPEF=$(SLICE_RESULTS)/6_final.spef \
+	  VIEW_SDC=$(abspath $(SLICE_SDC)) VIEW_LIB=$@ VIEW_LEF=$(@D)/rop_slice.lef VIEW_PINS=$(@D)/rop_slice.pins \
+	  $(OPENROAD_EXE) -exit $(LAYOUT_DIR)/views.tcl > $(@D)/views_slow.log 2>&1 || { tail -20 $(@D)/views_slow.log; exit 1; }
+
+$(SLICE_VIEWS)/rop_slice_fast.lib: $(SLICE_RESULTS)/6_final.odb
+	@mkdir -p $(@D)
+	TIMING_VIEWS=1 VIEW_LIBS='$(call view_libs,FF)' VIEW_CORNER=fast VIEW_DB=$< VIEW_SPEF=$(SLICE_RESULTS)/6_final.spef \
+	  VIEW_SDC=$(abspath $(SLICE_SDC)) VIEW_LIB=$@ \
+	  $(OPENROAD_EXE) -exit $(LAYOUT_DIR)/views.tcl > $(@D)/views_fast.log 2>&1 || { tail -20 $(@D)/views_fast.log; exit 1; }
+
+.PHONY: slice-views slice-final-rules slice-final-image
+slice-views: slice-final
+	$(MAKE) --no-print-directory $(SLICE_VIEWS)/rop_slice.def $(SLICE_VIEWS)/rop_slice_slow.lib $(SLICE_VIEWS)/rop_slice_fast.lib
+	@ls $(SLICE_VIEWS)
+
 # checks of a placed level and of the small bad inputs in tests/cases
 LAYOUT_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
@@ -67,6 +123,10 @@ TOP_RULES = RESERVED_TRACK_LAYERS='M6 M7' CLOCK_TRUNK_LAYERS='M6 M7' CLOCK_PORTS
 .PHONY: slice-rules slice-check top-rules top-check layout-cases
 slice-rules:
 	RULES_DESIGN=$(call layout_results,rop_slice)/3_place.odb RULES_REPORT=$(LAYOUT_BUILD)/reports/rop_slice.rules.txt \
+	  $(SLICE_RULES) $(OPENROAD_EXE) -exit $(LAYOUT_ROOT)/scripts/rules_report.tcl
+
+slice-final-rules: slice-final
+	RULES_DESIGN=$(call layout_results,rop_slice)/6_final.odb RULES_REPORT=$(LAYOUT_BUILD)/reports/rop_slice.final.rules.txt \
 	  $(SLICE_RULES) $(OPENROAD_EXE) -exit $(LAYOUT_ROOT)/scripts/rules_report.tcl
 
 slice-check:
@@ -92,6 +152,10 @@ endef
 .PHONY: slice-image top-image
 slice-image:
 	$(call layout_picture,rop_slice,,0.1)
+
+slice-final-image: $(SLICE_VIEWS)/rop_slice.def
+	QT_QPA_PLATFORM=offscreen LAYOUT_LEFS='$(LAYOUT_LEFS)' LAYOUT_DEF=$< LAYOUT_IMAGE=$(SLICE_VIEWS)/rop_slice.png \
+	  LAYOUT_RESOLUTION=0.1 $(VIEWER_EXE) -exit -no_init $(LAYOUT_DIR)/image.tcl
 
 top-image:
 	$(call layout_picture,dione_rop,$(call layout_results,rop_slice)/rop_slice.lef,0.5)

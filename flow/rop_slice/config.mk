@@ -9,6 +9,11 @@ export ASAP7_USE_VT ?= RVT LVT SLVT
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
 
+# corners
+export CORNERS ?= slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
 # floorplan
 export TARGET_UTILIZATION = 50
 export PRE_FLOORPLAN_TCL = $(LAYOUT_DIR)/rop_slice/outline.tcl
@@ -24,12 +29,21 @@ export POST_GLOBAL_PLACE_TCL = $(LAYOUT_DIR)/scan/stitch.tcl
 export PRE_RESIZE_TCL = $(LAYOUT_DIR)/rules/padding.tcl
 export PRE_DETAIL_PLACE_TCL = $(LAYOUT_DIR)/rules/padding.tcl
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(LAYOUT_DIR)/rules/padding.tcl
-export PRE_CTS_TCL = $(LAYOUT_DIR)/rules/padding.tcl
-export PRE_GLOBAL_ROUTE_TCL = $(LAYOUT_DIR)/rules/padding.tcl
 export SCAN_CHAINS = 4
 export SCAN_BUFFER = BUFx2_ASAP7_75t_R A Y
 
+# clock tree
+export PRE_CTS_TCL = $(LAYOUT_DIR)/rop_slice/cts_pre.tcl
+export POST_CTS_TCL = $(LAYOUT_DIR)/rop_slice/cts_post.tcl
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr half -max_skew 25 -max_slew 50 \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 15
+export SETUP_SLACK_MARGIN = 5
+
 # routing
+export PRE_GLOBAL_ROUTE_TCL = $(LAYOUT_DIR)/rop_slice/route_pre.tcl
+export MIN_CLK_ROUTING_LAYER = M5
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 export POST_PDN_TCL = $(LAYOUT_DIR)/rop_slice/pdn_post.tcl
