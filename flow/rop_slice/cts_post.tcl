@@ -58,10 +58,12 @@ foreach entry $::sram_clock_pins {
 }
 
 # Port budgets count from the mean clock arrival, which the SDC reads from the
-# built tree. scan_en stays free here so that shift paths get hold repair.
+# built tree. scan_en is left free and timed from that arrival, so that shift
+# paths and the enable itself get hold repair.
 set ::clock_tree_built 1
 source $::env(RESULTS_DIR)/1_2_yosys.sdc
 unset_case_analysis [get_ports scan_en]
+set_input_delay 0 {*}[at_mean_arrival gpu_clk] [get_ports scan_en]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_timing_helper

@@ -71,11 +71,15 @@ proc connect_chain {chain order} {
       incr loads
     }
   }
+  # A tie net that keeps other loads is renamed, because a netlist would
+  # otherwise read it as the port's own bit and join it to the chain's end.
   if {$loads == 0 && [llength [$old_net getBTerms]] == 0} {
     foreach tie $ties {
       odb::dbInst_destroy $tie
     }
     odb::dbNet_destroy $old_net
+  } elseif {[$old_net getName] eq [$output_port getName]} {
+    $old_net rename "scan_out_tie_$chain"
   }
   set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
   [$buffer findITerm $buffer_input] connect $net

@@ -55,3 +55,35 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 puts "scan swap: $swapped flip-flops swapped, $kept kept"
+
+# Clock gates that synthesis inferred have their test enable tied low, which
+# would stop the clock of their registers during shift. They take scan_en like
+# the gates of the RTL, and ties left without a load go.
+set gates 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set test_enable [$inst findITerm SE]
+  set net [$test_enable getNet]
+  if {$net eq "NULL" || $net eq $enable} {
+    continue
+  }
+  set tie ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+      set tie [$iterm getInst]
+    }
+  }
+  if {$tie eq ""} {
+    continue
+  }
+  $test_enable disconnect
+  $test_enable connect $enable
+  incr gates
+  if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+    odb::dbInst_destroy $tie
+    odb::dbNet_destroy $net
+  }
+}
+puts "scan swap: $gates inferred clock gates on scan_en"
