@@ -189,6 +189,57 @@ The request and acknowledge synchronizers and the receiving side's acknowledge r
 
 Measured in the unit testbench of the crossing: a register write reached the ``gpu_clk`` side within 9 ``fab_clk`` cycles, and status came back within 11, against 64.
 
+Floorplan
+---------
+
+The slice is sized from its synthesized netlist after the scan swap: cells of 2,060 um2, four SRAMs of 351 um2 each and about 110 taps give 3,494 um2, which at 50% utilization needs a core of about 7,000 um2. Two SRAMs and their halos stacked in a column need more height than the square's side, so the slice keeps that height and is made narrower. Every side is a multiple of 0.768 um, the common period of the M5 pin grid (0.048 um) and the reserved pattern of M6 and M7 (every fourth track of 0.064 um), so every copy at the top sits on the top's reserved tracks. The slice measures 77.568 x 93.696 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - size
+     - reason
+   * - slice
+     - 77.568 x 93.696 um
+     - 50% utilization, two SRAMs stacked per column
+   * - SRAM columns
+     - west and east edges, two banks each
+     - pins face inward, the west column mirrored
+   * - slice pins
+     - north edge, east half, on M5
+     - faces the spine in both legs
+   * - offset of the slices from the die edge
+     - 1.536 um
+     - four rows of margin, on the 0.768 um grid
+   * - spine
+     - 23.808 um
+     - repeaters of the legs, the clock trunk and the queue heads
+   * - channel between slices
+     - 10.752 um
+     - routing only, at most 12 um
+   * - vertical leg width, corner square
+     - 102.912 um
+     - offset, slice width and spine
+   * - horizontal leg height
+     - 119.040 um
+     - offset, slice height and spine
+   * - bounding box
+     - 456.192 x 536.832 um
+     - four slices and four channels per leg
+   * - L area
+     - about 97,300 um2
+     -
+
+Slices 0 to 3 are stacked from south to north in the vertical leg and slices 4 to 7 run from west to east in the horizontal leg, all placed R0. The spine of each leg lies on its notch side, so the pins of the horizontal leg's slices face it directly and those of the vertical leg's slices reach it through the channel above each slice. The farthest slice pins are about 430 um from the inside corner, which a repeated M5 or M6 wire covers within the 450 ps of the leg.
+
+M6 and M7 straps are single minimum-width wires (0.032 um) on the second and fourth tracks of each reserved period. A wider strap would need 0.072 um of spacing to a route on the reserved track, which the period does not leave.
+
+Clocking
+--------
+
+The ``gpu_clk`` root sits at the inside corner of the notch. A trunk runs along each spine on M6 and M7 and taps each slice's clock pin, and the corner logic is fed from the root. The tree is balanced by latency: each slice pin's own insertion delay, from the slice's timing model, is given to the tree builder, near taps get added delay, and every top-level register targets the latency of the slice flip-flops. The budget is 350 ps of insertion to the slice pins and 200 ps inside the slice, against 600 ps, with 100 ps of skew across all flip-flops of the die, measured flat. Inside the slice the trunk runs on M5 and M6 and only the last level to the flip-flops uses lower layers. SRAM clock pins join the register tree. ``fab_clk`` has its own small tree in the corner square.
+
 Sizing parameters
 -----------------
 
