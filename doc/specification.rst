@@ -271,6 +271,8 @@ Sizing parameters
      - 32
      - refused encoder cycles before a forced one
 
+The first synthesis at full size counted 9,883 cells a slice (3,436 flip-flops) and 24,732 at the top (8,612 flip-flops), against estimates of 25,000 and 17,000 (``runs/trial.rst``). These counts are the planned sizes. The slice is smaller than estimated because its tags and holding slots are its only wide storage, and the top is larger because its eight drain FIFOs, eight command queues and the mode table are flip-flops. ``ENCODE_LANES`` stays at 4: at two lanes the encoder grew slightly, since its checks are cheap and two lanes add operand multiplexers.
+
 Budgets
 -------
 
