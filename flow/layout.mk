@@ -176,3 +176,4 @@ layout-cases:
 	  case $$name in */clean) test $$status -eq 0;; *) test $$status -ne 0;; esac || { echo "$$name: exit $$status"; exit 1; }; \
 	  echo "$$name: $$(grep -m1 -E "$$expect" $$log | sed 's/^ *//')"; \
 	done
+include $(LAYOUT_DIR)/top.mk

@@ -6,10 +6,16 @@ export PLATFORM = asap7
 export CORNER = WC
 export ASAP7_USE_VT ?= RVT LVT SLVT
 
-# the slice is placed from its own abstract and timing view
+# The slice comes as its abstract and timing views. The placed slice has a
+# typical view only, which then stands for both corners.
 export SLICE_VIEW_DIR ?= $(LAYOUT_DIR)/../build/layout/results/asap7/rop_slice/base
-export ADDITIONAL_LEFS = $(SLICE_VIEW_DIR)/rop_slice.lef
-export ADDITIONAL_LIBS = $(SLICE_VIEW_DIR)/rop_slice_typ.lib
+export SLICE_LEF ?= $(SLICE_VIEW_DIR)/rop_slice.lef
+export SLICE_SLOW_LIB ?= $(SLICE_VIEW_DIR)/rop_slice_typ.lib
+export SLICE_FAST_LIB ?= $(SLICE_VIEW_DIR)/rop_slice_typ.lib
+export ADDITIONAL_LEFS = $(SLICE_LEF)
+export ADDITIONAL_LIBS = $(SLICE_SLOW_LIB)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SLICE_SLOW_LIB)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SLICE_FAST_LIB)
 
 # floorplan
 export TARGET_UTILIZATION = 50
@@ -29,12 +35,32 @@ export POST_GLOBAL_PLACE_TCL = $(LAYOUT_DIR)/scan/stitch.tcl
 export PRE_RESIZE_TCL = $(LAYOUT_DIR)/rules/padding.tcl
 export PRE_DETAIL_PLACE_TCL = $(LAYOUT_DIR)/rules/padding.tcl
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(LAYOUT_DIR)/rules/padding.tcl
-export PRE_CTS_TCL = $(LAYOUT_DIR)/rules/padding.tcl
-export PRE_GLOBAL_ROUTE_TCL = $(LAYOUT_DIR)/rules/padding.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(LAYOUT_DIR)/dione_rop/global_route_pre.tcl
 export SCAN_CHAIN_CLOCKS = 4 gpu_clk 5 fab_clk
 export SCAN_EXCLUDE = *_sync.*
 export SCAN_BUFFER = BUFx2_ASAP7_75t_R A Y
 
+# clock tree
+export TOP_CONSTRAINTS ?= $(LAYOUT_DIR)/../constraints/dione_rop.func.sdc
+export PRE_CTS_TCL = $(LAYOUT_DIR)/dione_rop/clock_tree.tcl
+export CTS_ARGS = -keep_tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(LAYOUT_DIR)/dione_rop/cts_post.tcl
+export CLOCK_PORTS = gpu_clk fab_clk
+export CLOCK_TRUNK_LAYERS = M6-M7
+export CLOCK_TRUNK_BUFFER = BUFx16f_ASAP7_75t_R
+export CLOCK_TREE_BUFFERS = BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R
+export CLOCK_PAD_BUFFER = BUFx4_ASAP7_75t_R
+export CLOCK_PAD_DELAY = 40
+export CLOCK_MAX_SLEW = 70
+export CLOCK_MAX_SKEW = 40
+export CLOCK_CLUSTER_SIZE = 24
+export HOLD_SLACK_MARGIN = 10
+
 # routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export MIN_CLK_ROUTING_LAYER = M6
+
+# finishing
+export PRE_FINAL_REPORT_TCL = $(LAYOUT_DIR)/dione_rop/final_report_pre.tcl

@@ -4,6 +4,51 @@
 # notch.
 source $::env(LAYOUT_DIR)/rules/reserved_straps.tcl
 source $::env(LAYOUT_DIR)/rules/outline.tcl
+
+# A via where a strap ends inside the width of the other strap overhangs
+# that end, which the rules forbid, so it is taken out again.
+proc drop_overhanging_vias {via_name nets} {
+  set block [ord::get_db_block]
+  set via [[ord::get_db_tech] findVia $via_name]
+  set dropped 0
+  foreach net_name $nets {
+    set shapes {}
+    set vias {}
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia]} {
+          dict lappend shapes [[$box getTechLayer] getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        } elseif {[$box getTechVia] eq $via} {
+          lappend vias $box
+        }
+      }
+    }
+    foreach box $vias {
+      lassign [$box getViaXY] x y
+      set inside 1
+      foreach metal [$via getBoxes] {
+        set layer [$metal getTechLayer]
+        if {[$layer getType] ne "ROUTING"} {
+          continue
+        }
+        set covered 0
+        foreach rect [expr {[dict exists $shapes [$layer getName]] ? [dict get $shapes [$layer getName]] : {}}] {
+          lassign $rect x0 y0 x1 y1
+          if {$x + [$metal xMin] >= $x0 && $x + [$metal xMax] <= $x1 && $y + [$metal yMin] >= $y0 && $y + [$metal yMax] <= $y1} {
+            set covered 1
+            break
+          }
+        }
+        set inside [expr {$inside && $covered}]
+      }
+      if {!$inside} {
+        odb::dbSBox_destroy $box
+        incr dropped
+      }
+    }
+  }
+  puts "vias: $dropped $via_name dropped at strap ends"
+}
 set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -23,9 +68,12 @@ foreach inst [$block getInsts] {
   }
 }
 
+# M6 straps of the top stop short of the slices, whose own M6 straps and
+# pins reach their edges and would meet them end to end.
+set slice_gap [expr {int(1.0 * $dbu)}]
 set notch [list $leg_x $leg_y [$die xMax] [$die yMax]]
-set vertical_slices [list 0 $leg_y $slice_east [$die yMax]]
-set horizontal_slices [list $leg_x 0 [$die xMax] $slice_north]
+set vertical_slices [list 0 $leg_y [expr {$slice_east + $slice_gap}] [$die yMax]]
+set horizontal_slices [list [expr {$leg_x - $slice_gap}] 0 [$die xMax] [expr {$slice_north + $slice_gap}]]
 set die_box [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
 set core_box [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
 
@@ -37,6 +85,7 @@ draw_straps M8 $mesh_width $mesh_pitch {VDD VSS} $core_box [list $notch]
 draw_straps M9 $mesh_width $mesh_pitch {VDD VSS} $core_box [list $notch]
 
 connect_straps M5 M6 VIA56 {VDD VSS}
+drop_overhanging_vias VIA56 {VDD VSS}
 connect_straps M6 M7 VIA67 {VDD VSS}
 connect_straps M7 M8 VIA78 {VDD VSS}
 connect_straps M8 M9 VIA89 {VDD VSS} [expr {int(0.12 * $dbu)}]

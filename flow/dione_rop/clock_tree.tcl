@@ -1,0 +1,210 @@
+# The gpu_clk root sits at the inside corner of the L. A trunk of repeaters
+# runs up each spine, one repeater level with each slice's clock pin, and a
+# tap buffer beside each repeater drives that pin across the channel. The
+# registers of the corner square hang on a buffer beside the root. The tree
+# builder then builds the register trees below, and the branches are padded
+# to one latency: each slice counts with the insertion delay of its own
+# timing model, so the near taps get delay and the top registers aim at the
+# latency of the slice flops. fab_clk gets a tree of its own.
+source $::env(LAYOUT_DIR)/rules/padding.tcl
+source $::env(LAYOUT_DIR)/rules/outline.tcl
+source $::env(LAYOUT_DIR)/dione_rop/clock_layers.tcl
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set trunk_master [$db findMaster $::env(CLOCK_TRUNK_BUFFER)]
+lassign [inside_corner] leg_x leg_y
+
+# a buffer from net input to a new clock net of its own name, placed near x y
+proc clock_buffer {name master input x y} {
+  set inst [odb::dbInst_create [ord::get_db_block] $master $name]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  set output [odb::dbNet_create [ord::get_db_block] $name]
+  $output setSigType CLOCK
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[$iterm isOutputSignal]} {
+      $iterm connect $output
+    } else {
+      $iterm connect $input
+    }
+  }
+  return $output
+}
+
+# sinks of the port net: the slices, and the registers and gates of the corner
+set port_net [[$block findBTerm gpu_clk] getNet]
+set slices {}
+set corner_sinks {}
+foreach iterm [$port_net getITerms] {
+  if {[[[$iterm getInst] getMaster] getName] eq "rop_slice"} {
+    lappend slices [$iterm getInst]
+  } else {
+    lappend corner_sinks $iterm
+  }
+}
+if {[llength $slices] != 8} {
+  utl::error FLW 740 "gpu_clk reaches [llength $slices] slices, not 8"
+}
+
+# root and corner buffer at the inside corner
+set inset [expr {3 * $dbu}]
+set root_x [expr {$leg_x - 2 * $inset}]
+set root_y [expr {$leg_y - 2 * $inset}]
+set root [clock_buffer clock_root $trunk_master $port_net $root_x $root_y]
+set corner [clock_buffer clock_corner $trunk_master $root [expr {$root_x - $inset}] [expr {$root_y - $inset}]]
+foreach iterm $corner_sinks {
+  $iterm disconnect
+  $iterm connect $corner
+}
+
+# one trunk a leg, slices in order of distance from the root
+set vertical {}
+set horizontal {}
+foreach inst $slices {
+  set box [$inst getBBox]
+  if {[$box xMin] < $leg_x} {
+    lappend vertical [list [$box yMin] $inst]
+  } else {
+    lappend horizontal [list [$box xMin] $inst]
+  }
+}
+foreach leg {vertical horizontal} {
+  set previous $root
+  foreach entry [lsort -integer -index 0 [set $leg]] {
+    set inst [lindex $entry 1]
+    set box [$inst getBBox]
+    set pin [[$inst findITerm gpu_clk] getBBox]
+    set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set name [$inst getName]
+    if {$leg eq "vertical"} {
+      set spine [expr {([$box xMax] + $leg_x) / 2}]
+      set trunk [clock_buffer clock_trunk_$name $trunk_master $previous $spine $pin_y]
+      set tap [clock_buffer clock_tap_$name $trunk_master $trunk [expr {[$box xMax] + $inset}] $pin_y]
+    } else {
+      set spine [expr {([$box yMax] + $leg_y) / 2}]
+      set trunk [clock_buffer clock_trunk_$name $trunk_master $previous $pin_x $spine]
+      set tap [clock_buffer clock_tap_$name $trunk_master $trunk $pin_x [expr {[$box yMax] + $inset}]]
+    }
+    set slice_pin [$inst findITerm gpu_clk]
+    $slice_pin disconnect
+    $slice_pin connect $tap
+    set previous $trunk
+  }
+}
+detailed_placement
+clock_trunk_layers
+
+# Register trees of both clocks. The trunk is held while the tree builder
+# runs, which otherwise buffers it again.
+set held_cells [get_cells clock_*]
+set held_nets [get_nets {clock_root clock_trunk_* clock_tap_*}]
+set_dont_touch $held_cells
+set_dont_touch $held_nets
+clock_tree_synthesis -buf_list $::env(CLOCK_TREE_BUFFERS) -root_buf $::env(CLOCK_TRUNK_BUFFER) \
+  -max_slew $::env(CLOCK_MAX_SLEW) -max_skew $::env(CLOCK_MAX_SKEW) \
+  -sink_clustering_size $::env(CLOCK_CLUSTER_SIZE) -apply_ndr none
+unset_dont_touch $held_nets
+unset_dont_touch $held_cells
+
+# Insertion delay of the slice flops, from the rising max_clock_tree_path
+# arc of the slice's slow timing model. Its first entry, at no input slew, is
+# taken, which the tap's sharp edge at the pin raises by only a few ps.
+set ::slice_insertion ""
+foreach lib [concat $::env(SLOW_LIB_FILES) $::env(ADDITIONAL_LIBS)] {
+  if {[string match rop_slice* [file tail $lib]]} {
+    set stream [open $lib]
+    set text [read $stream]
+    close $stream
+    set arc [string first max_clock_tree_path $text [string first {pin("gpu_clk")} $text]]
+    regexp -start $arc {values\("([-0-9.]+)} $text -> ::slice_insertion
+    break
+  }
+}
+if {$::slice_insertion eq ""} {
+  utl::error FLW 741 "no max_clock_tree_path on gpu_clk in a slow timing model of the slice"
+}
+
+# latency of each branch of the root: the slice flops behind each tap, and
+# the middle of the spread of the corner registers
+proc branch_latencies {} {
+  estimate_parasitics -placement
+  set latencies {}
+  foreach pin [get_pins u_slice*/gpu_clk] {
+    set slice [get_property [get_cells -of_objects $pin] full_name]
+    dict set latencies clock_tap_$slice [expr {[get_property $pin arrival_max_rise] + $::slice_insertion}]
+  }
+  set arrivals {}
+  foreach pin [all_registers -clock gpu_clk -edge_triggered -clock_pins] {
+    if {[get_property [get_cells -of_objects $pin] ref_name] ne "rop_slice"} {
+      lappend arrivals [get_property $pin arrival_max_rise]
+    }
+  }
+  set arrivals [lsort -real $arrivals]
+  dict set latencies clock_corner [expr {([lindex $arrivals 0] + [lindex $arrivals end]) / 2}]
+  puts [format "clock balance: corner registers %.1f to %.1f ps" [lindex $arrivals 0] [lindex $arrivals end]]
+  dict for {branch latency} $latencies {
+    puts [format "clock balance: %s %.1f ps" $branch $latency]
+  }
+  return $latencies
+}
+
+# count buffers in front of the input of inst, beside it
+proc pad_branch {inst count master} {
+  set box [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      set input $iterm
+    }
+  }
+  for {set i 0} {$i < $count} {incr i} {
+    set pad [clock_buffer clock_pad_[incr ::clock_pads] $master [$input getNet] [$box xMin] [$box yMin]]
+    $input disconnect
+    $input connect $pad
+  }
+}
+
+# Pad every early branch up to the latest one. A round adds no more pads
+# than fit into the deficit at the delay that a pad last added to that
+# branch, so branches approach the latest from below.
+set ::clock_pads 0
+set pad_master [$db findMaster $::env(CLOCK_PAD_BUFFER)]
+set pad_delay {}
+set latencies [branch_latencies]
+for {set round 1} {$round <= 6} {incr round} {
+  set target [tcl::mathfunc::max {*}[dict values $latencies]]
+  set added {}
+  dict for {branch latency} $latencies {
+    if {![dict exists $pad_delay $branch]} {
+      dict set pad_delay $branch $::env(CLOCK_PAD_DELAY)
+    }
+    set count [expr {int(($target - $latency) / [dict get $pad_delay $branch])}]
+    if {$count > 0} {
+      pad_branch [$block findInst $branch] $count $pad_master
+      dict set added $branch $count
+    }
+  }
+  puts [format "clock balance: round %d to %.1f ps, %d pads" $round $target [tcl::mathop::+ 0 {*}[dict values $added]]]
+  if {[dict size $added] == 0} {
+    break
+  }
+  set previous $latencies
+  set latencies [branch_latencies]
+  dict for {branch count} $added {
+    set gain [expr {([dict get $latencies $branch] - [dict get $previous $branch]) / $count}]
+    dict set pad_delay $branch [expr {max($gain, 1.0)}]
+  }
+}
+
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[string match clock_* [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+  }
+}
+clock_trunk_layers

@@ -1,0 +1,11 @@
+# Port budgets count from the mean clock arrival of the built tree, so the
+# constraints are read again before timing repair. scan_en is left free and
+# timed from that arrival, so that shift paths and the enable get hold repair.
+set ::clock_tree_built 1
+read_sdc $::env(TOP_CONSTRAINTS)
+unset_case_analysis [get_ports scan_en]
+set_input_delay 0 {*}[at_mean_arrival gpu_clk] [get_ports scan_en]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement

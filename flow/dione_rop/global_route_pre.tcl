@@ -1,0 +1,3 @@
+source $::env(LAYOUT_DIR)/rules/padding.tcl
+source $::env(LAYOUT_DIR)/dione_rop/clock_layers.tcl
+clock_trunk_layers
