@@ -1,5 +1,7 @@
-# SRAM clock pins on the nearest leaf of the register tree, none behind a
-# clock gate
+# Each SRAM clock pin gets a leaf buffer of its own beside the pin, driven by
+# the net that feeds the nearest leaf of the register tree, so that it sits at
+# the registers' depth without a long wire on a leaf. No leaf behind a clock
+# gate is taken.
 set block [ord::get_db_block]
 set leaves {}
 set pending [list [[$block findBTerm gpu_clk] getNet]]
@@ -32,12 +34,15 @@ while {[llength $pending]} {
     }
   }
   if {$driver ne "" && $registers > 0 && [string match BUF* [[$driver getMaster] getName]]} {
-    lappend leaves [list $net [$driver getLocation]]
+    lappend leaves [list $driver [$driver getLocation]]
   }
 }
 if {[llength $leaves] == 0} {
   utl::error FLW 750 "no leaf of the register tree found"
 }
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set die [$block getDieArea]
+set middle [expr {([$die xMin] + [$die xMax]) / 2}]
 foreach entry $::sram_clock_pins {
   lassign $entry iterm
   set pin_box [$iterm getBBox]
@@ -46,16 +51,27 @@ foreach entry $::sram_clock_pins {
   set best ""
   set best_distance 0
   foreach leaf $leaves {
-    lassign $leaf net location
+    lassign $leaf driver location
     set distance [expr {abs([lindex $location 0] - $pin_x) + abs([lindex $location 1] - $pin_y)}]
     if {$best eq "" || $distance < $best_distance} {
-      set best $net
+      set best $driver
       set best_distance $distance
     }
   }
-  $iterm connect $best
-  puts "clock: [[$iterm getInst] getName] on [$best getName], [format %.1f [expr {double($best_distance) / [[ord::get_db_tech] getDbUnitsPerMicron]}]] um from its driver"
+  set sram [$iterm getInst]
+  set parent [[$best findITerm A] getNet]
+  set buffer [odb::dbInst_create $block [$best getMaster] "clkbuf_[string map {. _} [$sram getName]]"]
+  set leaf_net [odb::dbNet_create $block "clknet_[string map {. _} [$sram getName]]"]
+  $leaf_net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $leaf_net
+  $iterm connect $leaf_net
+  set x [expr {$pin_x + ($pin_x < $middle ? 3 : -3) * $dbu}]
+  $buffer setLocation $x $pin_y
+  $buffer setPlacementStatus PLACED
+  puts "clock: [$sram getName] on [$buffer getName], fed like [$best getName]"
 }
+global_connect
 
 # Port budgets count from the mean clock arrival, which the SDC reads from the
 # built tree. scan_en is left free and timed from that arrival, so that shift
