@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row per run that reached a stage worth recording. Slack is at the slow corner (SS, 0.63 V, 100 C) with OCV derates and uncertainty in the constraints, ideal clocks before the tree. Area is standard-cell area without the SRAMs or the slices.
+One row per run that reached a stage worth recording. Slack is at the slow corner (SS, 0.63 V, 100 C) with OCV derates and uncertainty in the constraints, ideal clocks before the tree. Routed runs give the sign-off command's slack, with hold at the worst corner. Area is standard-cell area without the SRAMs or the slices.
 
 .. list-table::
    :header-rows: 1
@@ -36,3 +36,33 @@ One row per run that reached a stage worth recording. Slack is at the slow corne
      - 0.174 (placer)
      - not routed
      - 5,440
+   * - `slice back end <slice_backend.rst>`_ run 1
+     - 1b7d868
+     - rop_slice
+     - GDS, sign-off
+     - +11.5
+     - 0
+     - -6.1
+     - 0
+     - 0
+     - 2,236
+   * - `slice back end <slice_backend.rst>`_ run 2
+     - 699c29d
+     - rop_slice
+     - GDS, sign-off
+     - +21.1
+     - 0
+     - +11.9
+     - 0
+     - 0
+     - 2,219
+   * - `slice back end <slice_backend.rst>`_ run 3
+     - dbe831f
+     - rop_slice
+     - GDS, sign-off passed
+     - +14.0
+     - 0
+     - +11.4
+     - 0
+     - 0
+     - 2,195

@@ -45,3 +45,16 @@ input_ns = [0.0, 5.0]
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
+
+# routed slice, from make slice-views
+[files]
+synth = "build/synth/rop_slice/rop_slice.v"
+def = "build/layout/views/rop_slice/rop_slice.def"
+gds = "build/layout/views/rop_slice/rop_slice.gds"
+
+# scan flip-flops are swapped in after the floorplan and stitched after placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops and chains are added in layout, after synthesis"

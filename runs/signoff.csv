@@ -1,0 +1,18 @@
+name,figure,value
+rop_slice,bench_drain_cycles,1049
+rop_slice,bench_encode_cycles,128
+rop_slice,bench_fragments_per_kcycle,1989
+rop_slice,bench_latency_cycles,10
+rop_slice,bench_slice_quads_per_kcycle,969
+rop_slice,cell_area_um2,2194.95
+rop_slice,core_area_um2,6899.9
+rop_slice,die_area_um2,7267.81
+rop_slice,excepted_endpoints,0
+rop_slice,exceptions,1
+rop_slice,hold_slack_ns,0.011425
+rop_slice,period_ns,1
+rop_slice,power_mw,24.6858
+rop_slice,setup_slack_ns,0.014014
+rop_slice,synth_cells,9879
+rop_slice,timed_endpoints,18051
+rop_slice,wire_length_um,87510
