@@ -69,8 +69,9 @@ top-place:
 	$(call layout_inputs,dione_rop,$(TOP_NETLIST),$(TOP_SDC))
 	$(call layout_flow,dione_rop) SLICE_VIEW_DIR=$(call layout_results,rop_slice) place
 
+# placed abstract and one timing model, for the top's floorplan
 slice-abstract:
-	TIMING_VIEWS=1 $(call layout_flow,rop_slice) ABSTRACT_SOURCE=3_place do-generate_abstract
+	TIMING_VIEWS=1 $(call layout_flow,rop_slice) CORNERS= ABSTRACT_SOURCE=3_place do-generate_abstract
 
 # Hand-off views of the routed slice in build/layout/views/rop_slice: DEF, GDS,
 # netlist, parasitics, abstract, pin order, and a timing model for each corner,
