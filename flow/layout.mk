@@ -109,10 +109,14 @@ $(SLICE_VIEWS)/rop_slice_fast.lib: $(SLICE_RESULTS)/6_final.odb
 	  VIEW_SDC=$(abspath $(SLICE_SDC)) VIEW_LIB=$@ \
 	  $(OPENROAD_EXE) -exit $(LAYOUT_DIR)/views.tcl > $(@D)/views_fast.log 2>&1 || { tail -20 $(@D)/views_fast.log; exit 1; }
 
-.PHONY: slice-views slice-final-rules slice-final-image
+.PHONY: slice-views slice-final-rules slice-final-image slice-signoff
 slice-views: slice-final
 	$(MAKE) --no-print-directory $(SLICE_VIEWS)/rop_slice.def $(SLICE_VIEWS)/rop_slice_slow.lib $(SLICE_VIEWS)/rop_slice_fast.lib
 	@ls $(SLICE_VIEWS)
+
+# whole sign-off of the routed slice, which takes about a quarter of an hour
+slice-signoff: slice-views slice-final-rules
+	cd $(LAYOUT_ROOT) && TMPDIR=/tmp signoff run signoff/rop_slice.toml -j $(LAYOUT_THREADS) --out build/signoff/rop_slice
 
 # checks of a placed level and of the small bad inputs in tests/cases
 LAYOUT_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
@@ -156,7 +160,7 @@ slice-image:
 
 slice-final-image: $(SLICE_VIEWS)/rop_slice.def
 	QT_QPA_PLATFORM=offscreen LAYOUT_LEFS='$(LAYOUT_LEFS)' LAYOUT_DEF=$< LAYOUT_IMAGE=$(SLICE_VIEWS)/rop_slice.png \
-	  LAYOUT_RESOLUTION=0.1 $(VIEWER_EXE) -exit -no_init $(LAYOUT_DIR)/image.tcl
+	  LAYOUT_RESOLUTION=0.2 $(VIEWER_EXE) -exit -no_init $(LAYOUT_DIR)/image.tcl
 
 top-image:
 	$(call layout_picture,dione_rop,$(call layout_results,rop_slice)/rop_slice.lef,0.5)
