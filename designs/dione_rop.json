@@ -83,7 +83,8 @@
   "spec": "doc/specification.rst",
   "model": "tb/model/rop_ref_pkg.sv",
   "macros": [
-    "fakeram7_256x32"
+    "fakeram7_256x32",
+    "rop_slice"
   ],
   "platform": "asap7",
   "flow": null,
