@@ -161,7 +161,7 @@ AXI4 write master
 
 The port has no ``AWSIZE`` and ``AWBURST``. Every burst is INCR with beats of 16 bytes, the AXI defaults for a port without them. There are no read channels.
 
-Bursts. The W beats of a burst are sent only after its address was taken, and bursts are sent in address order within the payload. At most eight bursts wait for a response. A burst whose ID differs from that of the bursts waiting for a response is held until they have all been answered, so responses always return in issue order. ``axi_bready`` is high while at least one burst waits for its response.
+Bursts. The W beats of a burst are sent only after its address was taken, and bursts are sent in address order within the payload. A burst waits for its response from the handshake of its address until its response is taken, and at most eight bursts wait. A burst whose ID differs from that of the bursts waiting for a response is held until they have all been answered, so responses always return in issue order. ``axi_bready`` is high while at least one burst waits for its response.
 
 Payload. The payload of tile t starts at ``PAYLOAD_BASE + t * 16384``. It holds the 256 blocks of the tile in raster order (block b = 16 * by + bx), each as its list of 32-bit words, packed densely with no gaps: word k of the payload is bytes 4k to 4k+3. It is sent as 16-beat INCR bursts at ``PAYLOAD_BASE + t * 16384 + 256 * n``, with a shorter last burst. All strobes are set except in the last beat, which sets the strobes of its whole words only. Bytes without a strobe have no defined value.
 
@@ -218,7 +218,7 @@ AHB-Lite slave
      - out
      - transfer done, read data, error response
 
-An address phase is taken at an edge at which ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` are high. A transfer with ``ahb_hsize`` other than 2 (32 bits) gets the two-cycle ERROR response and changes nothing. Every other transfer ends with OKAY in one data phase with no wait state. Address bits 1:0 are ignored. Reads of unlisted addresses return 0 and writes to them are ignored, as are writes to read-only registers and fields. Reads return ``ahb_hrdata`` in the data phase, with the register value at the end of the address phase.
+An address phase is taken at an edge at which ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` are high. A transfer with ``ahb_hsize`` other than 2 (32 bits) gets the two-cycle ERROR response and changes nothing. Every other transfer ends with OKAY in one data phase with no wait state. Address bits 1:0 are ignored. Reads of unlisted addresses return 0 and writes to them are ignored, as are writes to read-only registers and fields. Bits of a register that belong to no field read 0. Reads return ``ahb_hrdata`` in the data phase, with the register value at the end of the address phase.
 
 .. list-table:: Registers
    :header-rows: 1

@@ -1,0 +1,81 @@
+Verification
+============
+
+The top-level testbench (``tb/dione_rop_tb.sv``) checks the block against a reference model of the whole block (``tb/model/rop_ref_pkg.sv``), both written from the Interface chapter. The model holds the pixels of each tile, applies fragments in acceptance order, classifies each block and builds the expected payload, header and bursts. The testbench drives both fragment ports, a binner, an AHB-Lite master and an AXI write slave with memory, and on each done report compares the tile's header and payload in memory with the model and checks that nothing else was written. The SRAMs run on the project's own model of ``fakeram7_256x32`` (``tb/model/fakeram7_256x32.sv``), which overwrites on write. A small probe package (``tb/model/bank_probe_pkg.sv``) records each bank access, which gives the latency and throughput figures without reaching into the design.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - content
+     - figure
+   * - ``workload``
+     - sustained traffic over several tiles, a fully raw tile timed alone, and a 2x2 tile behind a raw one
+     - ``fragments_per_kcycle``, ``encode_cycles``, ``drain_cycles``
+   * - ``latency``
+     - each fragment kind alone at every slice, cases R1 and R2 included
+     - ``latency_cycles``
+   * - ``one_slice``
+     - plain single-quad writes into one slice while its encoder reads a buffer of FINE quads
+     - ``slice_quads_per_kcycle``
+   * - ``directed``
+     - swap followed by writes into quads left COARSE and FINE two tiles earlier, back-to-back masked writes to one pixel, clear color changed between frames, rate 7, tile end with no coverage, plane blocks, full queues
+     -
+   * - ``axi_stress``
+     - random backpressure on every channel, error responses and the error record, ``wready`` held low while the next tile ends
+     -
+   * - ``registers``
+     - every register written and read, sub-word accesses, unmapped addresses, read-only fields
+     -
+   * - ``reset_gpu``, ``reset_fab``, ``reset_both``
+     - each reset alone in mid-traffic and in mid-burst, both together, at the minimum length, in each cycle of a configuration copy, and an access in the first cycle after each reset
+     -
+   * - ``random`` (two seeds)
+     - coarse and fine rates, partial coverage and channel masks, both ports on the same pixels
+     -
+
+Results of ``signoff run signoff/dione_rop.toml --only lock,design,bench`` at 399a444 and of the slice's whole sign-off run at dbe831f:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - measured
+     - limit
+   * - fragments per 1,000 cycles
+     - 1,989
+     - at least 1,900
+   * - fully raw tile, tile end to last response
+     - 1,049 cycles
+     - at most 1,100
+   * - classification pass
+     - 128 cycles
+     - at most 128
+   * - fragment to last bank write
+     - 10 cycles
+     - at most 10
+   * - plain quad writes of one slice per 1,000 cycles
+     - 969
+     - at least 950
+   * - 2x2 tile behind a raw tile
+     - 1,008 fragments per 1,000 cycles
+     - none (the slowdown that the specification states)
+
+Coverage reached 99.9% of lines and 99.2% of branches at the top, and 100% and 99.1% over the slice. Mutants: 26 of 30 caught in the main draw and 20 of 20 in control logic at the top, 90% and 100% over the slice. The four survivors at the top are the reset values of the packer's mode table, of the first synchronizer stage of the configuration crossing and of the encoder's mode register, where no case was found in which they change an output, and coverage stuck at 1 in port 0's ``frag_in``, which changes only the rate of fragments that cover nothing.
+
+Unit testbenches under ``tests/unit/`` were used while the units were written. They are developer tests and are not part of sign-off.
+
+Known weaknesses
+----------------
+
+- The limit of two waiting done reports is checked only loosely.
+- ``STATUS``, ``TILE_COUNT`` and ``ERROR`` are read only while traffic is quiet. An ``err_clear`` racing a new error, and ``STATUS.synced`` falling after ``gpu_rst_n``, are not tested.
+- Nothing checks that no transfer is taken before the first copy after ``gpu_rst_n``.
+- The fabric reset sweep writes the same configuration back, so only a mix of old and reset values would be caught.
+- Latency is checked with nothing else running, and the ports' rule of two free entries in every queue is not checked directly.
+- The AXI slave model answers in order and ``axi_bid`` is not checked.
+- Two ports sending fragments that cover nothing into one slice pass at one a cycle, which the interface leaves open.
+- Scan is not exercised by the testbench. The scan shift simulation (``make check-scan``) and the four-state reset simulation (``make check-reset-x``) are separate.
