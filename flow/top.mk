@@ -25,6 +25,18 @@ $(call layout_inputs,dione_rop,$(TOP_NETLIST),$(TOP_SDC))
 $(call layout_flow,dione_rop) $(TOP_BACK_END) $(1)
 endef
 
+# Sign-off times the top at the typical corner too, so the slice gets a
+# typical model beside its slow and fast ones, written the same way.
+VIEW_CORNER_typ = TT
+$(SLICE_VIEWS)/rop_slice_typ.lib: $(SLICE_RESULTS)/6_final.odb
+	@mkdir -p $(@D)
+	TIMING_VIEWS=1 VIEW_LIBS='$(call view_libs,TT)' VIEW_CORNER=typ VIEW_DB=$< VIEW_SPEF=$(SLICE_RESULTS)/6_final.spef \
+	  VIEW_SDC=$(abspath $(SLICE_SDC)) VIEW_LIB=$@ \
+	  $(OPENROAD_EXE) -exit $(LAYOUT_DIR)/views.tcl > $(@D)/views_typ.log 2>&1 || { tail -20 $(@D)/views_typ.log; exit 1; }
+
+.PHONY: slice-typical-view
+slice-typical-view: $(SLICE_VIEWS)/rop_slice_typ.lib
+
 .PHONY: top-cts top-grt top-route top-final top-views top-final-rules top-final-image
 top-cts:
 	$(call top_back_end,cts)

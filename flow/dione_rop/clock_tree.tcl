@@ -16,12 +16,12 @@ set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set trunk_master [$db findMaster $::env(CLOCK_TRUNK_BUFFER)]
 lassign [inside_corner] leg_x leg_y
 
-# a buffer from net input to a new clock net of its own name, placed near x y
+# a buffer from net input to a new clock net, placed near x y
 proc clock_buffer {name master input x y} {
   set inst [odb::dbInst_create [ord::get_db_block] $master $name]
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
-  set output [odb::dbNet_create [ord::get_db_block] $name]
+  set output [odb::dbNet_create [ord::get_db_block] ${name}_out]
   $output setSigType CLOCK
   foreach iterm [$inst getITerms] {
     if {[$iterm getSigType] in {POWER GROUND}} {
@@ -103,7 +103,7 @@ clock_trunk_layers
 # Register trees of both clocks. The trunk is held while the tree builder
 # runs, which otherwise buffers it again.
 set held_cells [get_cells clock_*]
-set held_nets [get_nets {clock_root clock_trunk_* clock_tap_*}]
+set held_nets [get_nets {clock_root_out clock_trunk_*_out clock_tap_*_out}]
 set_dont_touch $held_cells
 set_dont_touch $held_nets
 clock_tree_synthesis -buf_list $::env(CLOCK_TREE_BUFFERS) -root_buf $::env(CLOCK_TRUNK_BUFFER) \
@@ -157,11 +157,7 @@ proc branch_latencies {} {
 # count buffers in front of the input of inst, beside it
 proc pad_branch {inst count master} {
   set box [$inst getBBox]
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal]} {
-      set input $iterm
-    }
-  }
+  set input [$inst findITerm A]
   for {set i 0} {$i < $count} {incr i} {
     set pad [clock_buffer clock_pad_[incr ::clock_pads] $master [$input getNet] [$box xMin] [$box yMin]]
     $input disconnect
