@@ -90,7 +90,7 @@ Tile end. A fragment with ``tile_end`` set is the last one of the tile on its po
 
 Order. All fragments of a tile are applied in the order in which they were taken, and two fragments taken at the same edge are applied port 0 first. So where the two ports write the same pixel, the later one wins per channel. The shader cores must not rely on this order between the ports, but the block keeps it.
 
-``ready`` is high only while all of these hold: the domain is out of reset, the ``gpu_clk`` side has a configuration copy, a tile has started and this port has not yet delivered its ``tile_end``, and the internal queues have room. A fragment offered while ``ready`` is low waits. ``valid`` may be held high across a reset, and the fragment is then taken once ``ready`` rises.
+``ready`` is high only while all of these hold: the domain is out of reset, the ``gpu_clk`` side has a configuration copy, a tile has started and this port has not yet delivered its ``tile_end``, and the internal queues have room. A fragment offered while ``ready`` is low waits. A fragment that writes no pixel never waits for its owner slice, only for the commands ahead of it in that slice's queue. ``valid`` may be held high across a reset, and the fragment is then taken once ``ready`` rises.
 
 Contents of a tile. Every pixel of a new tile starts as the tile's clear color, which is ``CLEAR_COLOR`` as the ``gpu_clk`` side holds it when the tile's descriptor is taken.
 
