@@ -197,6 +197,29 @@ for {set round 1} {$round <= 6} {incr round} {
   }
 }
 
+# The last step, under one pad, is taken by the size of each tap: the weakest
+# size that keeps the slice at or ahead of the latest branch.
+set target [tcl::mathfunc::max {*}[dict values $latencies]]
+foreach branch [dict keys $latencies] {
+  if {![string match clock_tap_* $branch]} {
+    continue
+  }
+  set inst [$block findInst $branch]
+  set best [$inst getMaster]
+  foreach size $::env(CLOCK_TRIM_BUFFERS) {
+    $inst swapMaster [$db findMaster $size]
+    set latency [dict get [branch_latencies] $branch]
+    if {$latency <= $target + 2.0} {
+      set best [$inst getMaster]
+    } else {
+      break
+    }
+  }
+  $inst swapMaster $best
+  puts "clock balance: $branch trimmed to [$best getName]"
+}
+branch_latencies
+
 detailed_placement
 foreach inst [$block getInsts] {
   if {[string match clock_* [$inst getName]]} {

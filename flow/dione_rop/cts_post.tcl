@@ -5,6 +5,10 @@ set ::clock_tree_built 1
 read_sdc $::env(TOP_CONSTRAINTS)
 unset_case_analysis [get_ports scan_en]
 set_input_delay 0 {*}[at_mean_arrival gpu_clk] [get_ports scan_en]
+# The flow times scan_en at the functional periods, where its way into the
+# fab_clk gates would cross clocks 500 ps apart. Shift runs both clocks at
+# 100 MHz, so only hold is kept there.
+set_false_path -setup -from [get_ports scan_en] -to [get_clocks fab_clk]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_timing_helper
