@@ -1,5 +1,7 @@
 include = "signoff/dione_rop.limits.toml"
 design = "designs/dione_rop.json"
+# the top with its eight slices runs long in the layout and timing tools
+patience = 2
 
 [[macro]]
 name = "fakeram7_256x32"
@@ -102,6 +104,17 @@ reason = "holding registers without reset, loaded before the request rises and h
 what = "unread_input"
 names = ["ahb_hburst", "ahb_hprot", "ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]"]
 reason = "the slave takes single word accesses only, so burst type, protection and the byte address bits carry nothing, and htrans[1] alone tells an active transfer from an idle or busy one"
+
+# AXI4 lengths and responses
+[[allow]]
+what = "constant_output"
+names = ["axi_awlen[4]", "axi_awlen[5]", "axi_awlen[6]", "axi_awlen[7]"]
+reason = "bursts are at most 16 beats, so the upper half of the AXI4 length is always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_bid"]
+reason = "a burst with a new ID waits until all older responses are in, so responses return in issue order and are matched without their ID"
 
 # Bumps on the M9 straps of the mesh, every second strap of each net and
 # every 43.008 um along it, VSS half a step from VDD.
