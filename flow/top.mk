@@ -65,4 +65,4 @@ top-final-rules:
 
 top-final-image:
 	QT_QPA_PLATFORM=offscreen LAYOUT_LEFS='$(LAYOUT_LEFS) $(TOP_SLICE_LEF)' LAYOUT_DEF=$(TOP_VIEWS)/dione_rop.def \
-	  LAYOUT_IMAGE=$(TOP_VIEWS)/dione_rop.png LAYOUT_RESOLUTION=0.5 $(VIEWER_EXE) -exit -no_init $(LAYOUT_DIR)/image.tcl
+	  LAYOUT_IMAGE=$(TOP_VIEWS)/dione_rop.png LAYOUT_RESOLUTION=1.0 $(VIEWER_EXE) -exit -no_init $(LAYOUT_DIR)/image.tcl

@@ -100,6 +100,16 @@ foreach leg {vertical horizontal} {
 detailed_placement
 clock_trunk_layers
 
+# Every clock gate takes the strongest size, so that the registers behind it
+# come no later than the others.
+set gate_master [$db findMaster $::env(CLOCK_GATE_CELL)]
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    $inst swapMaster $gate_master
+  }
+}
+detailed_placement
+
 # Register trees of both clocks. The trunk is held while the tree builder
 # runs, which otherwise buffers it again.
 set held_cells [get_cells clock_*]
@@ -130,8 +140,10 @@ if {$::slice_insertion eq ""} {
   utl::error FLW 741 "no max_clock_tree_path on gpu_clk in a slow timing model of the slice"
 }
 
-# latency of each branch of the root: the slice flops behind each tap, and
-# the middle of the spread of the corner registers
+# Latency of each branch of the root: the slice flops behind each tap, and
+# the middle of the spread of the corner registers. The corner's tree is the
+# densest and routes later than its estimate, so it counts CLOCK_CORNER_LATE
+# later, a figure measured flat on the routed top.
 proc branch_latencies {} {
   estimate_parasitics -placement
   set latencies {}
@@ -146,7 +158,7 @@ proc branch_latencies {} {
     }
   }
   set arrivals [lsort -real $arrivals]
-  dict set latencies clock_corner [expr {([lindex $arrivals 0] + [lindex $arrivals end]) / 2}]
+  dict set latencies clock_corner [expr {([lindex $arrivals 0] + [lindex $arrivals end]) / 2 + $::env(CLOCK_CORNER_LATE)}]
   puts [format "clock balance: corner registers %.1f to %.1f ps" [lindex $arrivals 0] [lindex $arrivals end]]
   dict for {branch latency} $latencies {
     puts [format "clock balance: %s %.1f ps" $branch $latency]
