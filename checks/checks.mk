@@ -10,13 +10,20 @@ CHECK_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
     $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
     $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
 
-# routed layouts of both levels
-CHECK_LAYOUT_rop_slice ?= $(BUILD)/rop_slice
-CHECK_LAYOUT_dione_rop ?= $(BUILD)/dione_rop
-check_netlist = $(CHECK_LAYOUT_$(1))/final.v
-check_def = $(CHECK_LAYOUT_$(1))/final.def
-check_spef = $(CHECK_LAYOUT_$(1))/$(2).spef
-check_scan_report = $(CHECK_LAYOUT_$(1))/scan_chains.txt
+# routed layouts of both levels, as the layout rules leave them
+CHECK_NETLIST_rop_slice ?= $(SLICE_VIEWS)/rop_slice.v
+CHECK_DEF_rop_slice ?= $(SLICE_VIEWS)/rop_slice.def
+CHECK_SPEF_rop_slice ?= $(SLICE_VIEWS)/rop_slice.spef
+CHECK_NETLIST_dione_rop ?= $(TOP_VIEWS)/dione_rop.v
+CHECK_DEF_dione_rop ?= $(TOP_VIEWS)/dione_rop.def
+CHECK_SPEF_dione_rop ?= $(TOP_RESULTS)/6_final.spef
+CHECK_SCAN_REPORT_rop_slice ?= $(LAYOUT_BUILD)/reports/asap7/rop_slice/base/scan_chains.txt
+CHECK_SCAN_REPORT_dione_rop ?= $(LAYOUT_BUILD)/reports/asap7/dione_rop/base/scan_chains.txt
+check_netlist = $(CHECK_NETLIST_$(1))
+check_def = $(CHECK_DEF_$(1))
+# The kit has one set of wire RC values, so every corner reads the same extraction.
+check_spef = $(CHECK_SPEF_$(1))
+check_scan_report = $(CHECK_SCAN_REPORT_$(1))
 
 # limits
 CHECK_SLVT_MAX := 32
@@ -153,11 +160,7 @@ RESET_X_BAD_EDIT := /up_credit <= 1'b0;/d
 
 checks-bad: $(CHECKS_BUILD)/models/L.stamp $(CHECKS_BUILD)/models/SL.stamp
 	@rm -rf $(CHECK_BAD)
-	@mkdir -p $(CHECK_BAD)/rtl $(CHECK_BAD)/rop_slice $(CHECK_BAD)/dione_rop
-	@for level in rop_slice:slice dione_rop:top; do \
-	  cp $(CHECK_CASES)/flat_$${level#*:}.v $(CHECK_BAD)/$${level%:*}/final.v; \
-	  for corner in $(CHECK_CORNERS); do cp $(CHECK_CASES)/flat_$${level#*:}.spef $(CHECK_BAD)/$${level%:*}/$$corner.spef; done; \
-	done
+	@mkdir -p $(CHECK_BAD)/rtl
 	@# the reset of up_credit is taken out of a copy of its file
 	@sed "$(RESET_X_BAD_EDIT)" $(RESET_X_BAD_FILE) > $(CHECK_BAD)/rtl/$(notdir $(RESET_X_BAD_FILE))
 	@! cmp -s $(RESET_X_BAD_FILE) $(CHECK_BAD)/rtl/$(notdir $(RESET_X_BAD_FILE)) \
@@ -187,8 +190,9 @@ checks-bad: $(CHECKS_BUILD)/models/L.stamp $(CHECKS_BUILD)/models/SL.stamp
 	    missing file,slvt: FAIL)
 
 # The flat cases are one top and one small block whose clock comes late through a chain of buffers.
-CHECK_BAD_FLAT = CHECKS_BUILD=$(CHECK_BAD) CHECK_LAYOUT_rop_slice=$(CHECK_BAD)/rop_slice \
-    CHECK_LAYOUT_dione_rop=$(CHECK_BAD)/dione_rop check_sdc=$(CHECK_CASES)/flat_func.sdc
+CHECK_BAD_FLAT = CHECKS_BUILD=$(CHECK_BAD) check_sdc=$(CHECK_CASES)/flat_func.sdc \
+    CHECK_NETLIST_rop_slice=$(CHECK_CASES)/flat_slice.v CHECK_SPEF_rop_slice=$(CHECK_CASES)/flat_slice.spef \
+    CHECK_NETLIST_dione_rop=$(CHECK_CASES)/flat_top.v CHECK_SPEF_dione_rop=$(CHECK_CASES)/flat_top.spef
 
 .PHONY: checks checks-bad check-slvt check-floorplan check-skew check-flat-timing check-clock-slew check-flat-run \
     check-scan check-reset-x
