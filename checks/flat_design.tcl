@@ -25,13 +25,20 @@ if {[llength $copies] == 0} {
   puts "$::check_name: FAIL, no instance of $::env(CHECK_BLOCK) in $::env(CHECK_TOP)"
   exit 1
 }
-read_spef $::env(CHECK_TOP_SPEF)
-foreach copy $copies {
-  read_spef -path [get_full_name $copy] $::env(CHECK_BLOCK_SPEF)
+proc read_parasitics {copies} {
+  read_spef $::env(CHECK_TOP_SPEF)
+  foreach copy $copies {
+    read_spef -path [get_full_name $copy] $::env(CHECK_BLOCK_SPEF)
+  }
 }
+read_parasitics $copies
 
+# The port budgets count from the mean clock arrival of the routed tree, which the constraints find only when told
+# that the tree is built. Their output loads then need the parasitics read once more.
+set clock_tree_built 1
 foreach sdc $::env(CHECK_SDC) {
   source $sdc
 }
 set_propagated_clock [all_clocks]
+read_parasitics $copies
 puts "$::check_name: $::env(CHECK_TOP) with [llength $copies] copies of $::env(CHECK_BLOCK), [llength [get_cells -hierarchical *]] instances"
