@@ -33,7 +33,8 @@ class Level:
                 if len(nets) == 1:
                     self.loads[find(nets[0])].append((instance, pin))
                     continue
-                direction, high, low = ports.get(pin, (None, None, None))
+                # A macro has no module here, so its bus is taken as declared [n-1:0], the order of a concatenation.
+                direction, high, low = ports.get(pin, (None, len(nets) - 1, 0) if not ports else (None, None, None))
                 if high is None or len(nets) != abs(high - low) + 1:
                     raise ParseError(f'{instance.name}: cannot split {pin} over {len(nets)} nets')
                 step = -1 if high >= low else 1

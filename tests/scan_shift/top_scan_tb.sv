@@ -24,7 +24,9 @@ module top_scan_tb #(
   );
 
   // chains past CHAINS are held at 0
-  assign scan_in[5:CHAINS] = '0;
+  if (CHAINS < 6) begin : g_unused_chains
+    assign scan_in[5:CHAINS] = '0;
+  end
 
   chain_checker #(
     .CHAINS (CHAINS)
