@@ -21,6 +21,7 @@ include tools/tools.mk
 include flow/layout.mk
 include checks/checks.mk
 include ci.mk
+include signoff.mk
 
 FORCE:
 
