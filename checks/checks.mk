@@ -178,6 +178,11 @@ checks-bad: $(CHECKS_BUILD)/models/L.stamp $(CHECKS_BUILD)/models/SL.stamp
 	    $(CHECK_BAD_FLAT),$(CHECK_BAD)/flat_timing.log,flat timing,flat timing: FAIL)
 	$(call expect_failure,$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-flat-run SCRIPT=clock_slew CORNER=slow MODE=func \
 	    $(CHECK_BAD_FLAT),$(CHECK_BAD)/clock_slew.log,clock slew,clock slew: FAIL)
+	@# the net between the block's two flip-flops is taken out of a copy of its parasitics
+	@sed '/^\*D_NET n1 /,/^\*END/d' $(CHECK_CASES)/flat_slice.spef > $(CHECK_BAD)/flat_slice_open.spef
+	$(call expect_failure,$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-flat-run SCRIPT=flat_timing CORNER=slow MODE=func \
+	    $(CHECK_BAD_FLAT) CHECK_SPEF_rop_slice=$(CHECK_BAD)/flat_slice_open.spef,$(CHECK_BAD)/annotation.log, \
+	    parasitics,loaded nets without parasitics)
 	$(call expect_failure,python3 checks/scan_chains.py $(CHECK_CASES)/scan_slice.v --top rop_slice --chains 4 \
 	    --report $(CHECK_CASES)/scan_report.txt --output $(CHECK_BAD)/report.chains,$(CHECK_BAD)/scan_report.log, \
 	    scan report,scan chains: FAIL)

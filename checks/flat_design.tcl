@@ -41,4 +41,28 @@ foreach sdc $::env(CHECK_SDC) {
 }
 set_propagated_clock [all_clocks]
 read_parasitics $copies
+
+# A net that the extraction misses would be timed without its wire, so every loaded net must be annotated.
+# Drivers without a load, such as unused adder outputs, need no parasitics.
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+set unannotated {}
+foreach line [split $annotation "\n"] {
+  set name [string trim $line]
+  if {$name eq "" || [string match Found* $name]} {
+    continue
+  }
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    lappend unannotated $name
+    continue
+  }
+  set net [get_nets -of_objects $pin]
+  if {[llength [get_pins -of_objects $net -filter "direction==input"]] + [llength [get_ports -quiet -of_objects $net]] > 0} {
+    lappend unannotated $name
+  }
+}
+if {[llength $unannotated] > 0} {
+  puts "$::check_name: FAIL, [llength $unannotated] loaded nets without parasitics, first at [lindex $unannotated 0]"
+  exit 1
+}
 puts "$::check_name: $::env(CHECK_TOP) with [llength $copies] copies of $::env(CHECK_BLOCK), [llength [get_cells -hierarchical *]] instances"
