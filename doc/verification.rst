@@ -22,7 +22,7 @@ Runs
      - plain single-quad writes into one slice while its encoder reads a buffer of FINE quads
      - ``slice_quads_per_kcycle``
    * - ``directed``
-     - swap followed by writes into quads left COARSE and FINE two tiles earlier, back-to-back masked writes to one pixel, clear color changed between frames, rate 7, tile end with no coverage, plane blocks, full queues
+     - swap followed by writes into quads left COARSE and FINE two tiles earlier, back-to-back masked writes to one pixel, clear color changed between frames, rate 7, tile end with no coverage, plane blocks, full queues, fragments that write no pixel streamed on each port behind a busy slice
      -
    * - ``axi_stress``
      - random backpressure on every channel, error responses and the error record, ``wready`` held low while the next tile ends
@@ -31,13 +31,13 @@ Runs
      - every register written and read, sub-word accesses, unmapped addresses, read-only fields
      -
    * - ``reset_gpu``, ``reset_fab``, ``reset_both``
-     - each reset alone in mid-traffic and in mid-burst, both together, at the minimum length, in each cycle of a configuration copy, and an access in the first cycle after each reset
+     - each reset alone in mid-traffic and in mid-burst, both together, at the minimum length, in each cycle of a configuration copy, and an access in the first cycle after each reset. Both resets together with a descriptor waiting across them, after which no tile may start before ``CTRL.enable`` is set again
      -
    * - ``random`` (two seeds)
      - coarse and fine rates, partial coverage and channel masks, both ports on the same pixels
      -
 
-Results of ``signoff run signoff/dione_rop.toml --only lock,design,bench`` at 399a444 and of the slice's whole sign-off run at dbe831f:
+Results of ``signoff run signoff/dione_rop.toml --only lock,design,bench`` at 314cd79 and of the slice's whole sign-off run at dbe831f:
 
 .. list-table::
    :header-rows: 1
@@ -64,7 +64,12 @@ Results of ``signoff run signoff/dione_rop.toml --only lock,design,bench`` at 39
      - 1,008 fragments per 1,000 cycles
      - none (the slowdown that the specification states)
 
-Coverage reached 99.9% of lines and 99.2% of branches at the top, and 100% and 99.1% over the slice. Mutants: 26 of 30 caught in the main draw and 20 of 20 in control logic at the top, 90% and 100% over the slice. The four survivors at the top are the reset values of the packer's mode table, of the first synchronizer stage of the configuration crossing and of the encoder's mode register, where no case was found in which they change an output, and coverage stuck at 1 in port 0's ``frag_in``, which changes only the rate of fragments that cover nothing.
+Coverage reached 99.9% of lines and 99.2% of branches at the top, and 100% and 99.1% over the slice. ``signoff run signoff/dione_rop.toml --only mutants`` at c42a031 caught 28 of 30 mutants in the main draw and 20 of 20 in control logic at the top. One drawn mutant was proved equivalent and one was set aside by rule, and both were replaced. The slice's own run caught 90% and 100%. Neither survivor at the top can change an output:
+
+- The reset value of one entry of the packer's mode table. An entry is read, for the payload or for the header, only after its block's mode has arrived in the same tile.
+- One write address of the encoder's mode table in slice 6, which puts the mode of local block 1 into the entry of block 17. The table is read only by the second pass, which starts at the first block that found no holding slot. Block 1 always finds a slot, because all three are free when a pass starts, and block 17 writes its own entry before the second pass can read it.
+
+The check of fragments that write no pixel ran on port 0 alone in these runs. Its repeat on port 1 was added in 314cd79 and has been run in the simulator only, not yet by the sign-off command.
 
 Unit testbenches under ``tests/unit/`` were used while the units were written. They are developer tests and are not part of sign-off.
 
@@ -77,5 +82,5 @@ Known weaknesses
 - The fabric reset sweep writes the same configuration back, so only a mix of old and reset values would be caught.
 - Latency is checked with nothing else running, and the ports' rule of two free entries in every queue is not checked directly.
 - The AXI slave model answers in order and ``axi_bid`` is not checked.
-- Two ports sending fragments that cover nothing into one slice pass at one a cycle, which the interface leaves open.
+- Fragments that write no pixel are streamed on one port at a time. Both ports sending them into one busy slice at once are not checked.
 - Scan is not exercised by the testbench. The scan shift simulation (``make check-scan``) and the four-state reset simulation (``make check-reset-x``) are separate.
