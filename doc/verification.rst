@@ -37,7 +37,7 @@ Runs
      - coarse and fine rates, partial coverage and channel masks, both ports on the same pixels
      -
 
-Results of ``signoff run signoff/dione_rop.toml --only lock,design,bench`` at 314cd79 and of the slice's whole sign-off run at dbe831f:
+Results of ``signoff run signoff/dione_rop.toml --only lock,design,bench`` at c42a031 and of the slice's whole sign-off run at dbe831f:
 
 .. list-table::
    :header-rows: 1
