@@ -25,7 +25,7 @@ Clocks and resets
      - in
      - reset of the ``fab_clk`` domain, active low, synchronous
 
-Each reset is sampled on the rising edge of its own clock. It may be asserted at any time and must be released on an edge of its own clock, as AMBA requires. It must be held low for at least two rising edges of its own clock. Both resets can be asserted alone or together, in any order.
+Each reset is sampled on the rising edge of its own clock. It may be asserted at any time and must be released on an edge of its own clock, as AMBA requires. It must be held low for at least two rising edges of its own clock. Both resets can be asserted alone or together, in any order. When both are asserted, the ``gpu_clk`` side takes no copy made before the fabric reset, so the first copy that it takes carries ``CTRL.enable`` at 0 and no tile starts until software sets it again.
 
 A transfer on any port is taken at a rising edge at which its valid and ready are both high and the reset of its domain is high. From the first rising edge at which a reset is sampled low, every ready and valid output of that domain is low, and ``ahb_hreadyout`` is high. The logic behind the ports is cleared at the next edge. Call the first edge at which the reset is sampled high again the release edge. The domain runs normally from the edge after it, so an AHB-Lite address phase driven in the first cycle after the release edge is taken.
 
