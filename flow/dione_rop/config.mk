@@ -61,6 +61,10 @@ export CLOCK_MAX_SKEW = 40
 export CLOCK_CLUSTER_SIZE = 24
 export HOLD_SLACK_MARGIN = 10
 
+# Repair keeps slews a fifth under the limit, because long spine wires gain
+# slew from routing after their last repair.
+export SLEW_MARGIN = 20
+
 # routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
