@@ -3,8 +3,8 @@ CI_JOBS ?= 8
 comma := ,
 
 # function checks of the top
-# Coverage joins at RTL freeze, as CI_COVERAGE=coverage.
-CI_COVERAGE ?=
+# coverage joined at RTL freeze
+CI_COVERAGE ?= coverage
 CI_FUNCTION_CHECKS = lock,design,bench,mutants$(if $(CI_COVERAGE),$(comma)$(CI_COVERAGE))
 
 ci-function:
