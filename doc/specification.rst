@@ -293,3 +293,8 @@ Budgets
      - 600 ps insertion, 100 ps skew, across both levels
    * - IR drop
      - slice 1%, top 2%
+
+RTL freeze
+----------
+
+The RTL is frozen at commit be01b76. Both levels were taken from it to GDS and through sign-off. A later change to the RTL needs a reason from a sign-off report, a review finding or a failing test, and is made as an ECO with its own sign-off configuration.
