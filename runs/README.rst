@@ -66,3 +66,23 @@ One row per run that reached a stage worth recording. Slack is at the slow corne
      - 0
      - 0
      - 2,195
+   * - `top back end <top_backend.rst>`_ run 1
+     - 20a174b
+     - dione_rop
+     - GDS, sign-off (port skew failed)
+     - +22.1
+     - 0
+     - +6.1
+     - 2 gcell edges
+     - 0
+     - 5,729
+   * - `top back end <top_backend.rst>`_ run 2
+     - f216e84
+     - dione_rop
+     - GDS, sign-off of clocks, slack, electrical and routing
+     - +32.9
+     - 0
+     - +2.5
+     - 2 gcell edges
+     - 0
+     - 5,790
