@@ -142,3 +142,39 @@ Not run or not checked
 - The clock slew check judges nothing, because neither mode's constraints set ``set_max_transition -clock_path``.
 - Skew is taken from the late arrival at both ends. The 32 SRAM clock pins (499.5 to 527.9 ps at slow) are reported and not judged.
 - The reset check runs on RTL only.
+
+Rerun on the last top layout
+----------------------------
+
+The top's layout changed after the run above (the clock gates' sizes and the repair's slew margin, up to f216e84). ``make check-flat-timing check-skew`` was run again at dc05bae on the top's views written at 04:38 UTC with the same slice views. The hold miss is gone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - corner, mode
+     - setup ps
+     - hold ps
+   * - flat timing
+     - slow, func
+     - +27.9
+     - +3.1
+   * - flat timing
+     - slow, shift
+     - +781.5
+     - +3.1
+   * - flat timing
+     - fast, func
+     - +205.6
+     - +6.6
+   * - flat timing
+     - fast, shift
+     - +898.3
+     - +6.6
+
+.. code-block:: text
+
+   slow: gpu_clk: 35807 flip-flops, insertion 451.8 to 526.5 ps, skew 74.8 ps (pass)
+   fast: gpu_clk: 35807 flip-flops, insertion 235.9 to 300.3 ps, skew 64.3 ps (pass)
+
+The other checks were not rerun on this layout. SLVT share, channels and scan chains depend on it only through the repair buffers and the tree, and were last run on the 03:24 views.
