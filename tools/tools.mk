@@ -4,6 +4,14 @@ EQUIV := eqcheck
 # the place-and-route tool runs the layout flow
 export OPENROAD_EXE := $(shell command -v laypnr)
 
+# its own commands, sourced by the layout scripts
+export LAYOUT_HOOKS := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))layout_hooks.tcl)
+LAYOUT_TOOL_FILES := $(LAYOUT_HOOKS) $(abspath $(lastword $(MAKEFILE_LIST)))
+
+# its own tree builder options of each level, joined to CTS_ARGS
+CLOCK_TREE_ARGS_rop_slice = -max_skew 25 -max_slew 50
+CLOCK_TREE_ARGS_dione_rop = -keep_tree
+
 SYNTH_THREADS ?= 8
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 SLOW_LIBS := $(foreach vt,RVT LVT SLVT, \
