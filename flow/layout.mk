@@ -16,7 +16,7 @@ LAYOUT_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*
 layout_results = $(LAYOUT_BUILD)/results/asap7/$(1)/base
 layout_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(LAYOUT_DIR)/$(1)/config.mk WORK_HOME=$(LAYOUT_BUILD) \
-  NUM_CORES=$(LAYOUT_THREADS) OPENROAD_EXE=$(OPENROAD_EXE) \
+  NUM_CORES=$(LAYOUT_THREADS) OPENROAD_EXE=$(OPENROAD_EXE) CLOCK_TREE_ARGS='$(CLOCK_TREE_ARGS_$(1))' \
   DONT_USE_CELLS='$(LAYOUT_DONT_USE)' $(LAYOUT_FLOW_ARGS) \
   -o $(call layout_results,$(1))/1_2_yosys.v -o $(call layout_results,$(1))/1_2_yosys.sdc \
   $(addprefix -o ,$(wildcard $(LAYOUT_DIR)/$(1)/*.tcl $(LAYOUT_DIR)/rules/*.tcl $(LAYOUT_DIR)/scan/*.tcl))
@@ -29,7 +29,7 @@ layout_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 define layout_inputs
 mkdir -p $(LAYOUT_BUILD)/inputs/$(1)
 cp $(2) $(LAYOUT_BUILD)/inputs/$(1)/netlist.v
-{ sha256sum $(basename $(basename $(3))).* $(LAYOUT_DIR)/$(1)/* $(LAYOUT_DIR)/rules/* $(LAYOUT_DIR)/scan/* | sed 's/^/# /'; echo 'source $(abspath $(3))'; } > $(LAYOUT_BUILD)/inputs/$(1)/constraints.sdc
+{ sha256sum $(basename $(basename $(3))).* $(LAYOUT_DIR)/$(1)/* $(LAYOUT_DIR)/rules/* $(LAYOUT_DIR)/scan/* $(LAYOUT_TOOL_FILES) | sed 's/^/# /'; echo 'source $(abspath $(3))'; } > $(LAYOUT_BUILD)/inputs/$(1)/constraints.sdc
 cmp -s $(LAYOUT_BUILD)/inputs/$(1)/netlist.v $(call layout_results,$(1))/1_2_yosys.v && \
   cmp -s $(LAYOUT_BUILD)/inputs/$(1)/constraints.sdc $(call layout_results,$(1))/1_2_yosys.sdc || \
   { rm -rf $(foreach kind,results logs objects reports,$(LAYOUT_BUILD)/$(kind)/asap7/$(1)) && \

@@ -22,9 +22,9 @@ proc fail {text} {
 puts "[$block getName] from [file tail $design]"
 
 # constraints that match nothing
-redirect_string_begin
+sta::redirect_string_begin
 set sdc_error [catch {read_sdc $::env(PLACED_SDC)} sdc_message]
-set sdc_log [redirect_string_end]
+set sdc_log [sta::redirect_string_end]
 puts -nonewline $sdc_log
 set unmatched 0
 foreach line [split $sdc_log \n] {
@@ -40,9 +40,9 @@ if {$sdc_error} {
 }
 
 # unconstrained endpoints
-redirect_string_begin
+sta::redirect_string_begin
 check_setup -verbose -unconstrained_endpoints
-set endpoints [lrange [split [string trim [redirect_string_end]] \n] 1 end]
+set endpoints [lrange [split [string trim [sta::redirect_string_end]] \n] 1 end]
 foreach pin [lrange $endpoints 0 19] {
   fail "unconstrained endpoint [string trim $pin]"
 }

@@ -1,3 +1,5 @@
+source $::env(LAYOUT_HOOKS)
+
 # every clock net from the clock ports on that reaches no register clock pin
 proc clock_trunk_nets {} {
   set block [ord::get_db_block]
@@ -42,6 +44,6 @@ proc clock_trunk_nets {} {
 # own clock layer range would leave those out.
 proc clock_trunk_layers {} {
   set nets [lmap net [clock_trunk_nets] {$net getName}]
-  set_net_routing -layers $::env(CLOCK_TRUNK_LAYERS) [get_nets $nets]
+  hold_net_layers $::env(CLOCK_TRUNK_LAYERS) [get_nets $nets]
   puts "clock layers: [llength $nets] trunk nets on $::env(CLOCK_TRUNK_LAYERS)"
 }

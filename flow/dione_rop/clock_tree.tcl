@@ -9,6 +9,7 @@
 source $::env(LAYOUT_DIR)/rules/padding.tcl
 source $::env(LAYOUT_DIR)/rules/outline.tcl
 source $::env(LAYOUT_DIR)/dione_rop/clock_layers.tcl
+source $::env(LAYOUT_HOOKS)
 
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -116,9 +117,8 @@ set held_cells [get_cells clock_*]
 set held_nets [get_nets {clock_root_out clock_trunk_*_out clock_tap_*_out}]
 set_dont_touch $held_cells
 set_dont_touch $held_nets
-clock_tree_synthesis -buf_list $::env(CLOCK_TREE_BUFFERS) -root_buf $::env(CLOCK_TRUNK_BUFFER) \
-  -max_slew $::env(CLOCK_MAX_SLEW) -max_skew $::env(CLOCK_MAX_SKEW) \
-  -sink_clustering_size $::env(CLOCK_CLUSTER_SIZE) -apply_ndr none
+build_clock_tree $::env(CLOCK_TREE_BUFFERS) $::env(CLOCK_TRUNK_BUFFER) $::env(CLOCK_MAX_SLEW) $::env(CLOCK_MAX_SKEW) \
+  $::env(CLOCK_CLUSTER_SIZE)
 unset_dont_touch $held_nets
 unset_dont_touch $held_cells
 

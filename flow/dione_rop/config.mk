@@ -43,7 +43,7 @@ export SCAN_BUFFER = BUFx2_ASAP7_75t_R A Y
 # clock tree
 export TOP_CONSTRAINTS ?= $(LAYOUT_DIR)/../constraints/dione_rop.func.sdc
 export PRE_CTS_TCL = $(LAYOUT_DIR)/dione_rop/clock_tree.tcl
-export CTS_ARGS = -keep_tree
+export CTS_ARGS = $(CLOCK_TREE_ARGS)
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(LAYOUT_DIR)/dione_rop/cts_post.tcl
 export CLOCK_PORTS = gpu_clk fab_clk

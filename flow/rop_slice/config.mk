@@ -35,7 +35,7 @@ export SCAN_BUFFER = BUFx2_ASAP7_75t_R A Y
 # clock tree
 export PRE_CTS_TCL = $(LAYOUT_DIR)/rop_slice/cts_pre.tcl
 export POST_CTS_TCL = $(LAYOUT_DIR)/rop_slice/cts_post.tcl
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr half -max_skew 25 -max_slew 50 \
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr half $(CLOCK_TREE_ARGS) \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 15

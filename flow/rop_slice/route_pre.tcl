@@ -1,4 +1,5 @@
 source $::env(LAYOUT_DIR)/rules/padding.tcl
+source $::env(LAYOUT_HOOKS)
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
@@ -38,5 +39,5 @@ while {[llength $pending]} {
     lappend trunk [$net getName]
   }
 }
-set_net_routing -layers $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) [get_nets $trunk]
+hold_net_layers $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) [get_nets $trunk]
 puts "clock: [llength $trunk] trunk nets on $::env(MIN_CLK_ROUTING_LAYER) to $::env(MAX_ROUTING_LAYER)"
