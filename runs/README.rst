@@ -86,3 +86,13 @@ One row per run that reached a stage worth recording. Slack is at the slow corne
      - 2 gcell edges
      - 0
      - 5,790
+   * - `top back end <top_backend.rst>`_ run 3
+     - f216e84
+     - dione_rop
+     - GDS, whole sign-off (ir failed)
+     - +32.9
+     - 0
+     - +2.5
+     - 2 gcell edges
+     - 0
+     - 5,719

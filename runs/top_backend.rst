@@ -99,3 +99,25 @@ The port skew miss came from the late gated registers and is gone from 856ef2f o
      - 5,790
 
 The placed setup miss of the trial (-24.6 ps on the packer's word aligner) is repaired by the layout, with no change to the RTL.
+
+Whole run on the layout of f216e84
+----------------------------------
+
+``signoff run signoff/dione_rop.toml -j 8 --record`` ran from 04:39 to 05:23 UTC on the views of f216e84, after the slice's own run at 03:49 had passed on the same slice GDS. It passed every check but one:
+
+.. code-block:: text
+
+   FAIL  ir           0 of 2 items passed, 1274 s
+           fail drop/VDD: 9.1643 % (at most 2), 57.7 mV at u_slice6 (318.324, 49.296)
+           fail drop/VSS: 6.6433 % (at most 2), 41.9 mV at u_slice2 (40.308, 374.16)
+           note: each rop_slice counts with the 24.69 mW of its own run
+   PASS  drc          3 of 3 items passed, 2315 s
+   PASS  mutants      2 of 2 items passed, 1659 s
+   PASS  goals        5 of 5 items passed, 0 s
+   figures: power_mw 206.0, macro_power_mw 197.5, setup_slack_ns 0.0329, hold_slack_ns 0.0025,
+            clock_skew_ns 0.0718, port_skew_ns 0.0385, router_violations 0, drc_violations 0,
+            mutants_percent 93.3, lines_percent 99.9, branches_percent 99.2, all_levels_cells 103697
+
+The levels and record checks failed only because of the two pending rows written after the run of 20a174b, under which nothing failed any more. Those rows are removed.
+
+The drop read 0.98% in the run of 20a174b because that run counted no power for the slices. With each slice at the 24.69 mW of its own run (its SRAMs at 23.3 mW), the top carries 206 mW, and its grid reaches the slices' M6 supply pins only through single minimum-width M7 straps every 3.072 um, fed from an M8 and M9 mesh at a 21.504 um pitch with one source point per bump. The drop stands in ``signoff/pending`` with these figures.
