@@ -85,8 +85,8 @@ The plan was reviewed before design work by reviewers who had only the requireme
    * - S3
      - The top's IR-drop analysis could count only its own cells and miss the slices' 96 mW of SRAM and their logic.
      - medium
-     - None needed in the design: sign-off counts each hardened slice at the power of its own run, whose SRAMs are counted at 3 mW each, and the top grid is sized for that load.
-     - top-level sign-off, ir check (not run yet)
+     - Sign-off counts each hardened slice at the power of its own run (24.69 mW, SRAMs included), so the top's check carries the slices' load. The case held: with that load the top's grid drops 9.2% on VDD against 2%, and the grid is being reworked.
+     - top-level sign-off, ir check: fails, listed in ``signoff/pending``
    * - S4
      - After a fabric reset alone, the copied registers hold reset values, and the next tile writes to address 0 with a width of 0.
      - high
