@@ -57,9 +57,17 @@ set core [$block getCoreArea]
 lassign [inside_corner] leg_x leg_y
 set slice_east 0
 set slice_north 0
+set band_half [expr {int(7.68 * $dbu)}]
+set band_gap [expr {int(0.5 * $dbu)}]
+set bands {}
+set band_keepouts {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "rop_slice"} {
     set box [$inst getBBox]
+    set middle [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend bands [list [expr {$middle - $band_half}] [$box yMin] [expr {$middle + $band_half}] [$box yMax]]
+    lappend band_keepouts [list [expr {$middle - $band_half}] [expr {[$box yMin] - $band_gap}] \
+      [expr {$middle + $band_half}] [expr {[$box yMax] + $band_gap}]]
     if {[$box xMin] < $leg_x} {
       set slice_east [expr {max($slice_east, [$box xMax])}]
     } else {
@@ -78,15 +86,26 @@ set die_box [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
 set core_box [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
 
 draw_reserved_straps M6 12 {VDD 0 VSS 6} $core_box [list $notch $vertical_slices $horizontal_slices]
-draw_reserved_straps M7 12 {VDD 0 VSS 6} $core_box [list $notch]
+draw_reserved_straps M7 12 {VDD 0 VSS 6} $core_box [concat [list $notch] $band_keepouts]
+
+# The drop analysis draws a slice's current from the middle of each of its
+# minimum-width M6 supply pins, so M7 straps fill a band over the middle of
+# every slice, the two nets in alternate periods. The band stops 0.5 um short
+# of the sparse straps on its tracks, whose net can differ.
+foreach band $bands {
+  draw_reserved_straps M7 2 {VDD 0 VSS 1} $band
+}
+
+# M8 straps of each net every 5.376 um, and M9 straps in pairs of a net, so
+# that the bump straps keep their 21.504 um pitch
 set mesh_width [expr {int(1.6 * $dbu)}]
 set mesh_pitch [expr {int(21.504 * $dbu)}]
-draw_straps M8 $mesh_width $mesh_pitch {VDD VSS} $core_box [list $notch]
-draw_straps M9 $mesh_width $mesh_pitch {VDD VSS} $core_box [list $notch]
+draw_straps M8 $mesh_width $mesh_pitch {VDD VSS VDD VSS VDD VSS VDD VSS} $core_box [list $notch]
+draw_straps M9 $mesh_width $mesh_pitch {VDD VDD VSS VSS} $core_box [list $notch]
 
 connect_straps M5 M6 VIA56 {VDD VSS}
 drop_overhanging_vias VIA56 {VDD VSS}
 connect_straps M6 M7 VIA67 {VDD VSS}
 connect_straps M7 M8 VIA78 {VDD VSS}
-connect_straps M8 M9 VIA89 {VDD VSS} [expr {int(0.12 * $dbu)}]
+connect_straps M8 M9 VIA89 {VDD VSS} [expr {int(0.24 * $dbu)}]
 make_supply_pins M9 {VDD VSS}
