@@ -96,3 +96,13 @@ One row per run that reached a stage worth recording. Slack is at the slow corne
      - 2 gcell edges
      - 0
      - 5,719
+   * - `top IR drop <top_ir.rst>`_
+     - f216e84
+     - dione_rop
+     - GDS, sign-off of power, IR drop, slack and routing
+     - +28.5
+     - 0
+     - +1.1
+     - not read
+     - 0
+     - not read
