@@ -12,7 +12,7 @@ The whole sign-off run on the layout of f216e84 (started 04:39 UTC) failed its s
 Cause
 -----
 
-The analysis draws each slice's current from the middle of each of its 60 supply pins on M6, which are minimum-width wires (0.032 um) across the whole slice. The top reached those pins only through its sparse M7 straps, one pair a net every 3.072 um, so most of the current ran sideways along the pins to the middle. Along one VDD pin of ``u_slice6`` (y = 47.696 um) the current grows from 0.03 mA at the slice edge to 0.31 mA next to the middle, and the sum of current and pin resistance from either end to the middle is about 27 mV, half of the worst drop:
+The analysis draws each slice's current from the middle of each of its 60 supply pins on M6, which are minimum-width wires (0.032 um) across the whole slice. The top reached those pins only through its sparse M7 straps, one pair a net every 3.072 um, so most of the current ran sideways along the pins to the middle. Along one VDD pin of ``u_slice6`` (y = 47.696 um) the current grows from 0.03 mA at the slice edge to 0.31 mA next to the middle, and the drop along the pin from either end to the middle adds up to about 27 mV, half of the worst drop:
 
 .. code-block:: text
 
@@ -33,7 +33,7 @@ Change
 - a band of M7 straps 15.36 um wide over the middle of every slice, on the second and fourth tracks of each reserved period, VDD and VSS in alternate periods. The band ends 0.5 um short of the sparse straps on the same tracks, and it stays over the slices, clear of the spines and the corner square.
 - M8 straps of each net every 5.376 um in place of 21.504 um, at the same 1.6 um width.
 - M9 straps in pairs of a net 5.376 um apart, so that the bump straps keep their places and the 21.504 um pitch.
-- M8 to M9 via arrays at a 0.24 um cut pitch, to keep the via count near the old one.
+- M8 to M9 via arrays at a 0.24 um cut pitch in place of 0.12 um, to keep the via count down on the four times as many crossings.
 
 In ``signoff/dione_rop.toml`` each 16 um bump pad is given as five points along each strap of its own net under the pad, 3.2 um apart, in place of one point at the bump's centre. The bump places are unchanged.
 
