@@ -33,7 +33,7 @@ Change
 - a band of M7 straps 15.36 um wide over the middle of every slice, on the second and fourth tracks of each reserved period, VDD and VSS in alternate periods. The band ends 0.5 um short of the sparse straps on the same tracks, and it stays over the slices, clear of the spines and the corner square.
 - M8 straps of each net every 5.376 um in place of 21.504 um, at the same 1.6 um width.
 - M9 straps in pairs of a net 5.376 um apart, so that the bump straps keep their places and the 21.504 um pitch.
-- M8 to M9 via arrays at a 0.24 um cut pitch in place of 0.12 um, to keep the via count down on the four times as many crossings.
+- M8 to M9 via arrays at a 0.24 um cut pitch in place of 0.12 um, to keep the via count down on about eight times as many crossings.
 
 In ``signoff/dione_rop.toml`` each 16 um bump pad is given as five points along each strap of its own net under the pad, 3.2 um apart, in place of one point at the bump's centre. The bump places are unchanged.
 
