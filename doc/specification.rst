@@ -235,6 +235,8 @@ Slices 0 to 3 are stacked from south to north in the vertical leg and slices 4 t
 
 M6 and M7 straps are single minimum-width wires (0.032 um) on the second and fourth tracks of each reserved period. A wider strap would need 0.072 um of spacing to a route on the reserved track, which the period does not leave.
 
+The top's grid carries 206 mW, of which the eight slices draw 24.7 mW each, through the slices' own M6 supply pins. Over the middle of each slice a 15.36 um band of M7 straps, on the two free tracks of every reserved period, lands on those pins, so their current does not run along the thin pins. Above it an M8 mesh has a strap of each net every 5.376 um, and M9 straps in pairs carry the bumps, each 16 um pad being fed at five points. Of the 3% drop budget the slice takes 1% and the top 2%.
+
 Clocking
 --------
 
