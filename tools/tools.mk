@@ -76,3 +76,11 @@ sim:
 	TMPDIR=/tmp tclsh tools/bench.tcl designs/dione_rop.json 1 $(BUILD)/sim
 
 .PHONY: synth-slice synth-top equiv-rop_slice equiv-dione_rop sim
+
+# tools of the machine image, which no package provides
+MACHINE_TOOLS := signoff gatesyn laypnr poppy eqcheck openroad yosys verilator
+tools-check:
+	@for tool in $(MACHINE_TOOLS); do command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; done
+	@test -f $(FLOW_HOME)/Makefile || { echo "missing flow scripts in $(FLOW_HOME)"; exit 1; }
+
+.PHONY: tools-check
