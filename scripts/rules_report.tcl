@@ -1,7 +1,8 @@
 # Manufacturability rules of one level: no metal of the block on a reserved
-# track, clock trunks on their layers and padding beside every cell with five
-# or more signal pins. Reads RULES_DESIGN (an .odb, or a .def with the LEF
-# files in RULES_LEFS) and writes RULES_REPORT. Exits 1 on any violation.
+# track, clock trunks on their layers, padding beside every cell with five or
+# more signal pins, and no metal outside the die outline. Reads RULES_DESIGN
+# (an .odb, or a .def with the LEF files in RULES_LEFS) and writes
+# RULES_REPORT. Exits 1 on any violation.
 set design $::env(RULES_DESIGN)
 if {[file extension $design] eq ".odb"} {
   read_db $design
@@ -325,6 +326,77 @@ say "  $padded cells with five or more signal pins, $crowded without a free site
 if {$padded == 0} {
   say "  note: no placed cell with five or more signal pins"
 }
+
+# outline: no metal outside the die outline
+# The area of the bounding box outside the outline is cut into rectangles,
+# band by band between the outline's corner heights, and every wire, via and
+# pin shape must stay clear of them. Shapes may touch the outline.
+say "outline: signal and supply metal inside the die outline"
+set heights [lsort -integer -unique [lmap point [outline_points] {lindex $point 1}]]
+set outside {}
+foreach low [lrange $heights 0 end-1] high [lrange $heights 1 end] {
+  set x [$die xMin]
+  foreach span [outline_spans 1 [expr {($low + $high) / 2}]] {
+    if {[lindex $span 0] > $x} {
+      lappend outside [list $x $low [lindex $span 0] $high]
+    }
+    set x [lindex $span 1]
+  }
+  if {$x < [$die xMax]} {
+    lappend outside [list $x $low [$die xMax] $high]
+  }
+}
+set checked 0
+set beyond 0
+proc outline_shape {owner layer_name x0 y0 x1 y1} {
+  global checked beyond outside die
+  incr checked
+  set clear [expr {$x0 >= [$die xMin] && $y0 >= [$die yMin] && $x1 <= [$die xMax] && $y1 <= [$die yMax]}]
+  foreach rect $outside {
+    lassign $rect ox0 oy0 ox1 oy1
+    if {$x0 < $ox1 && $x1 > $ox0 && $y0 < $oy1 && $y1 > $oy0} {
+      set clear 0
+    }
+  }
+  if {!$clear} {
+    incr beyond
+    if {$beyond <= 20} {
+      fail "$owner outside the die outline on $layer_name: ([um $x0] [um $y0]) ([um $x1] [um $y1])"
+    }
+  }
+}
+foreach net [$block getNets] {
+  foreach shape [wire_shapes $net] {
+    outline_shape [$net getName] {*}[lrange $shape 0 4]
+  }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        lassign [$box getViaXY] x y
+        set via [$box getTechVia]
+        if {$via eq "NULL"} {
+          set via [$box getBlockVia]
+        }
+        foreach shape [via_shapes $via $x $y] {
+          outline_shape [$net getName] {*}[lrange $shape 0 4]
+        }
+      } else {
+        outline_shape [$net getName] [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+      }
+    }
+  }
+}
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      outline_shape "pin [$bterm getName]" [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }
+  }
+}
+if {$beyond > 20} {
+  fail "[expr {$beyond - 20}] more shapes outside the die outline"
+}
+say "  [llength $outside] rectangles outside the outline, $checked shapes checked, $beyond outside"
 
 say [expr {$failures ? "RULES FAIL ($failures)" : "RULES PASS"}]
 close $report
