@@ -13,6 +13,7 @@ CHECK_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 # routed layouts of both levels, as the layout rules leave them
 CHECK_NETLIST_rop_slice ?= $(SLICE_VIEWS)/rop_slice.v
 CHECK_DEF_rop_slice ?= $(SLICE_VIEWS)/rop_slice.def
+CHECK_SIZED_DEF_rop_slice ?= $(SLICE_VIEWS)/rop_slice.floorplan.def
 CHECK_SPEF_rop_slice ?= $(SLICE_VIEWS)/rop_slice.spef
 CHECK_NETLIST_dione_rop ?= $(TOP_VIEWS)/dione_rop.v
 CHECK_DEF_dione_rop ?= $(TOP_VIEWS)/dione_rop.def
@@ -28,10 +29,10 @@ check_scan_report = $(CHECK_SCAN_REPORT_$(1))
 # limits
 CHECK_SLVT_MAX := 32
 CHECK_UTILIZATION := 50
-# The core is sized at 50% for the cells, taps and SRAMs of the scan netlist. Clock tree and repair buffers then
-# add about 8% of cell area on a slice that meets timing (4 points), and rounding the outline up to its 0.768 um
-# grid takes off up to 0.8 points, so 5 points either way are allowed.
-CHECK_UTILIZATION_TOLERANCE := 5
+# The core is sized at 50% for the cells, taps and SRAMs of the scan netlist, and
+# its outline is rounded to a 0.768 um grid, so the figure at that stage is held
+# to one grid step. The tree and repair buffers add to the routed figure.
+CHECK_OUTLINE_GRID := 0.768
 CHECK_MAX_CHANNEL := 12
 CHECK_MAX_SKEW := 100
 CHECK_MAX_INSERTION := 600
@@ -83,9 +84,10 @@ check-slvt:
 
 # utilization and channels
 check-floorplan:
-	python3 checks/floorplan_figures.py --slice-def $(call check_def,rop_slice) --top-def $(call check_def,dione_rop) \
+	python3 checks/floorplan_figures.py --slice-def $(call check_def,rop_slice) \
+	    --slice-sized-def $(CHECK_SIZED_DEF_rop_slice) --top-def $(call check_def,dione_rop) \
 	    $(addprefix --lef ,$(CHECK_LEFS)) --utilization $(CHECK_UTILIZATION) \
-	    --tolerance $(CHECK_UTILIZATION_TOLERANCE) --max-channel $(CHECK_MAX_CHANNEL)
+	    --grid $(CHECK_OUTLINE_GRID) --max-channel $(CHECK_MAX_CHANNEL)
 
 # clock skew and insertion delay over every flip-flop of the die
 check-skew:
@@ -170,7 +172,7 @@ checks-bad: $(CHECKS_BUILD)/models/L.stamp $(CHECKS_BUILD)/models/SL.stamp
 	    $(CHECK_BAD)/reset_x.log,reset x,RESET X FAIL)
 	$(call expect_failure,python3 checks/slvt_share.py $(CHECK_CASES)/slvt_heavy.v,$(CHECK_BAD)/slvt.log,slvt,slvt: FAIL)
 	$(call expect_failure,python3 checks/floorplan_figures.py --slice-def $(CHECK_CASES)/floorplan_slice.def \
-	    --top-def $(CHECK_CASES)/floorplan_top.def $(addprefix --lef ,$(CHECK_LEFS)),$(CHECK_BAD)/floorplan.log, \
+	    --slice-sized-def $(CHECK_CASES)/floorplan_slice.def --top-def $(CHECK_CASES)/floorplan_top.def $(addprefix --lef ,$(CHECK_LEFS)),$(CHECK_BAD)/floorplan.log, \
 	    floorplan,floorplan: FAIL)
 	$(call expect_failure,$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-flat-run SCRIPT=clock_skew CORNER=slow MODE=func \
 	    $(CHECK_BAD_FLAT),$(CHECK_BAD)/skew.log,clock skew,clock skew: FAIL)

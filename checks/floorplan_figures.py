@@ -83,13 +83,15 @@ def instance_areas(layout, sizes, blocks, macros):
 
 def main():
     parser = argparse.ArgumentParser(description='slice and top utilization, and the channels between slices')
-    parser.add_argument('--slice-def', required=True)
+    parser.add_argument('--slice-def', required=True, help='routed slice')
+    parser.add_argument('--slice-sized-def', required=True,
+                        help='slice with the cells, taps and SRAMs of the scan netlist, before placement')
     parser.add_argument('--top-def', required=True)
     parser.add_argument('--lef', action='append', required=True, help='technology and cell LEF files')
     parser.add_argument('--block', default='rop_slice')
     parser.add_argument('--macro', action='append', default=['fakeram.*'])
     parser.add_argument('--utilization', type=float, default=50.0)
-    parser.add_argument('--tolerance', type=float, default=5.0)
+    parser.add_argument('--grid', type=float, default=0.768, help='outline grid in um')
     parser.add_argument('--max-channel', type=float, default=12.0)
     arguments = parser.parse_args()
 
@@ -97,28 +99,38 @@ def main():
     try:
         sizes = lef_sizes(arguments.lef)
         slice_layout = read_def(arguments.slice_def)
+        sized_layout = read_def(arguments.slice_sized_def)
         top_layout = read_def(arguments.top_def)
-        if slice_layout.design != arguments.block:
-            raise ParseError(f'{arguments.slice_def} holds {slice_layout.design}, not {arguments.block}')
+        for path, layout in ((arguments.slice_def, slice_layout), (arguments.slice_sized_def, sized_layout)):
+            if layout.design != arguments.block:
+                raise ParseError(f'{path} holds {layout.design}, not {arguments.block}')
+        if sized_layout.die != slice_layout.die:
+            raise ParseError(f'{arguments.slice_sized_def} and {arguments.slice_def} have different outlines')
         (x0, y0), (x1, y1) = slice_layout.die[0], slice_layout.die[-1]
         sizes[arguments.block] = (slice_layout.um(x1 - x0), slice_layout.um(y1 - y0))
 
-        # slice: cells, taps and macros over the core
-        areas, macro_boxes = instance_areas(slice_layout, sizes, (), arguments.macro)
-        rows = row_boxes(slice_layout, sizes)
-        core = [min(box[0] for box in rows + macro_boxes), min(box[1] for box in rows + macro_boxes),
-                max(box[2] for box in rows + macro_boxes), max(box[3] for box in rows + macro_boxes)]
-        core_area = (core[2] - core[0]) * (core[3] - core[1]) / slice_layout.dbu ** 2
-        used = areas['cell'] + areas['tap'] + areas['macro']
-        utilization = 100.0 * used / core_area
-        low = arguments.utilization - arguments.tolerance
-        high = arguments.utilization + arguments.tolerance
-        verdict = 'pass' if low <= utilization <= high else 'FAIL'
-        failed |= verdict == 'FAIL'
-        print(f'slice core {slice_layout.um(core[2] - core[0]):.3f} x {slice_layout.um(core[3] - core[1]):.3f} um, '
-              f'{core_area:.1f} um2')
-        print(f'slice cells {areas["cell"]:.1f} um2, taps {areas["tap"]:.1f} um2, macros {areas["macro"]:.1f} um2')
-        print(f'slice utilization {utilization:.1f}% ({verdict}, {low:g} to {high:g}%)')
+        # The slice keeps the height of its SRAM columns, so its width is what the
+        # utilization sets. The outline is sized right if the target lies between the
+        # figures of a core one grid step wider and one narrower.
+        for stage, layout in (('sized', sized_layout), ('routed', slice_layout)):
+            areas, macro_boxes = instance_areas(layout, sizes, (), arguments.macro)
+            rows = row_boxes(layout, sizes)
+            core = [min(box[0] for box in rows + macro_boxes), min(box[1] for box in rows + macro_boxes),
+                    max(box[2] for box in rows + macro_boxes), max(box[3] for box in rows + macro_boxes)]
+            width, height = layout.um(core[2] - core[0]), layout.um(core[3] - core[1])
+            used = areas['cell'] + areas['tap'] + areas['macro']
+            utilization = 100.0 * used / (width * height)
+            print(f'slice {stage}: core {width:.3f} x {height:.3f} um, {width * height:.1f} um2, cells {areas["cell"]:.1f} um2, '
+                  f'taps {areas["tap"]:.1f} um2, macros {areas["macro"]:.1f} um2')
+            if stage == 'sized':
+                wider = 100.0 * used / ((width + arguments.grid) * height)
+                narrower = 100.0 * used / ((width - arguments.grid) * height)
+                verdict = 'pass' if wider <= arguments.utilization <= narrower else 'FAIL'
+                failed |= verdict == 'FAIL'
+                print(f'slice utilization {utilization:.1f}% at the scan netlist ({verdict}, {arguments.utilization:g}% '
+                      f'must lie between {wider:.1f}% one {arguments.grid:g} um step wider and {narrower:.1f}% one narrower)')
+            else:
+                print(f'slice utilization {utilization:.1f}% routed (reported only)')
 
         # top: the L's rows and the macros on it
         areas, boxes = instance_areas(top_layout, sizes, (arguments.block,), arguments.macro)

@@ -97,6 +97,12 @@ $(SLICE_VIEWS)/rop_slice.def: $(SLICE_RESULTS)/6_final.odb
 	cp $(SLICE_RESULTS)/6_final.gds $(SLICE_RESULTS)/6_final.v $(SLICE_RESULTS)/6_final.spef $(@D)/
 	cd $(@D) && mv 6_final.gds rop_slice.gds && mv 6_final.v rop_slice.v && mv 6_final.spef rop_slice.spef
 
+# the slice at the scan netlist, before placement, whose utilization the outline is sized for
+$(SLICE_VIEWS)/rop_slice.floorplan.def: $(SLICE_RESULTS)/2_floorplan.odb
+	@mkdir -p $(@D)
+	LAYOUT_DB=$< LAYOUT_DEF=$@ $(OPENROAD_EXE) -exit $(LAYOUT_DIR)/export_def.tcl > $(@D)/export_floorplan_def.log 2>&1 \
+	  || { tail -20 $(@D)/export_floorplan_def.log; exit 1; }
+
 $(SLICE_VIEWS)/rop_slice_slow.lib: $(SLICE_RESULTS)/6_final.odb
 	@mkdir -p $(@D)
 	TIMING_VIEWS=1 VIEW_LIBS='$(call view_libs,SS)' VIEW_CORNER=slow VIEW_DB=$< VIEW_SPEF=$(SLICE_RESULTS)/6_final.spef \
@@ -111,7 +117,8 @@ $(SLICE_VIEWS)/rop_slice_fast.lib: $(SLICE_RESULTS)/6_final.odb
 
 .PHONY: slice-views slice-final-rules slice-final-image slice-signoff
 slice-views: slice-final
-	$(MAKE) --no-print-directory $(SLICE_VIEWS)/rop_slice.def $(SLICE_VIEWS)/rop_slice_slow.lib $(SLICE_VIEWS)/rop_slice_fast.lib
+	$(MAKE) --no-print-directory $(SLICE_VIEWS)/rop_slice.def $(SLICE_VIEWS)/rop_slice.floorplan.def \
+	  $(SLICE_VIEWS)/rop_slice_slow.lib $(SLICE_VIEWS)/rop_slice_fast.lib
 	@ls $(SLICE_VIEWS)
 
 # whole sign-off of the routed slice, which takes about a quarter of an hour
