@@ -22,6 +22,8 @@ include flow/layout.mk
 include checks/checks.mk
 include ci.mk
 include signoff.mk
+include flow/pictures.mk
+include flow/handoff.mk
 
 FORCE:
 

@@ -1,0 +1,30 @@
+PICTURES ?= $(BUILD)/pictures
+PICTURE_SIZE ?= 1300
+PICTURE_COLOURS ?= 32
+SLICE_PICTURE_DB ?= $(call layout_results,rop_slice)/6_final.odb
+TOP_PICTURE_DB ?= $(call layout_results,dione_rop)/6_final.odb
+TOP_PICTURE_SLICE_LEF ?= $(TOP_SLICE_LEF)
+
+# The viewer cannot read the layout tool's database, so each level is written
+# out as DEF first. Highlights work only in the viewer's GUI, which runs
+# offscreen here. A palette of 32 colours keeps a picture under 300 kB.
+define units_picture
+@mkdir -p $(PICTURES)
+LAYOUT_DB=$(abspath $(2)) LAYOUT_DEF=$(abspath $(PICTURES))/$(1).def \
+  $(OPENROAD_EXE) -exit $(LAYOUT_DIR)/export_def.tcl > $(PICTURES)/$(1).log 2>&1 \
+  || { tail -20 $(PICTURES)/$(1).log; exit 1; }
+QT_QPA_PLATFORM=offscreen LAYOUT_LEFS='$(LAYOUT_LEFS) $(3)' LAYOUT_DEF=$(abspath $(PICTURES))/$(1).def \
+  LAYOUT_IMAGE=$(abspath $(PICTURES))/$(1)-units.png IMAGE_SIZE=$(PICTURE_SIZE) \
+  $(VIEWER_EXE) -gui -exit -no_init $(LAYOUT_DIR)/units_image.tcl >> $(PICTURES)/$(1).log 2>&1 \
+  || { tail -20 $(PICTURES)/$(1).log; exit 1; }
+magick $(PICTURES)/$(1)-units.png -dither None -colors $(PICTURE_COLOURS) PNG8:$(PICTURES)/$(1)-units.png
+@grep '^units:' $(PICTURES)/$(1).log
+@ls -l $(PICTURES)/$(1)-units.png
+endef
+
+.PHONY: slice-units-image top-units-image
+slice-units-image:
+	$(call units_picture,rop_slice,$(SLICE_PICTURE_DB))
+
+top-units-image:
+	$(call units_picture,dione_rop,$(TOP_PICTURE_DB),$(abspath $(TOP_PICTURE_SLICE_LEF)))
