@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-Dione-ROP is delivered as the hardened top level ``dione_rop`` with eight copies of the hardened partition ``rop_slice``. This chapter lists what the SoC around it must provide.
+Dione-ROP is delivered as the hardened top level ``dione_rop`` with eight copies of the hardened partition ``rop_slice``. This chapter lists what the SoC around it must provide, the views that are handed over, and how far the timing models can be trusted.
 
 Resets
 ------
@@ -27,9 +27,228 @@ Clocks
 - ``gpu_clk`` enters at the inside corner of the notch and ``fab_clk`` on the south edge. The two clocks are asynchronous, and every crossing goes through ``cfg_cdc``.
 - In scan shift both clocks run at 100 MHz and ``scan_en`` is free. In functional mode ``scan_en`` must be tied to 0.
 
+The ports are constrained as below. Every input is driven as by a ``BUFx4_ASAP7_75t_R`` and every output drives 10 fF. Each budget is the time outside the block, counted from the mean arrival of the clock at the block's own registers, so the clock tree inside the block (up to the 600 ps of the specification) is not part of it. The minimum delay is 0 on every port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - ``func``
+     - ``shift``
+   * - ``gpu_clk``
+     -
+     - 1.0 GHz
+     - 100 MHz
+   * - ``fab_clk``
+     -
+     - 400 MHz
+     - 100 MHz
+   * - fragment ports, in and out
+     - ``gpu_clk``
+     - 450 ps
+     - 450 ps
+   * - binner handshake, in and out
+     - ``gpu_clk``
+     - 350 ps
+     - 350 ps
+   * - AXI write master, in and out
+     - ``gpu_clk``
+     - 500 ps
+     - 500 ps
+   * - AHB-Lite slave, in and out
+     - ``fab_clk``
+     - 1.1 ns
+     - 1.1 ns
+   * - ``gpu_rst_n``
+     - ``gpu_clk``
+     - 300 ps
+     - 300 ps
+   * - ``fab_rst_n``
+     - ``fab_clk``
+     - 1.1 ns
+     - 1.1 ns
+   * - ``scan_in[4:0]``, ``scan_out[4:0]``
+     - ``gpu_clk``
+     - 500 ps
+     - 3 ns
+   * - ``scan_in[5]``, ``scan_out[5]``
+     - ``fab_clk``
+     - 500 ps
+     - 3 ns
+   * - ``scan_en``
+     - ``gpu_clk``
+     - held at 0
+     - 3 ns
+
 Floorplan
 ---------
 
-- The notch to the north-east of the L is reserved for the tile binner. The block places no cells, wires or power there.
-- Every fourth track of M6 and M7, counted from the die origin, is left free of this block's metal for the GPU's own routes over the block.
-- M8 and M9 carry the power mesh of the block, fed from bumps on M9.
+The block is an L whose bounding box is 456.192 x 536.832 um. Its outline runs through the points below, in um from the block's origin. The notch to the north-east of the L is reserved for the tile binner, and the block places no cells, wires, pins or power there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - point
+     - x
+     - y
+   * - south-west corner
+     - 0
+     - 0
+   * - south-east corner
+     - 456.192
+     - 0
+   * - east end of the horizontal leg
+     - 456.192
+     - 119.040
+   * - inside corner
+     - 102.912
+     - 119.040
+   * - north end of the vertical leg
+     - 102.912
+     - 536.832
+   * - north-west corner
+     - 0
+     - 536.832
+
+The fragment ports lie on the west edge on M4, AXI and AHB-Lite on the south edge on M5, the tile descriptor handshake on the notch's south-facing edge on M5, and the done handshake on the notch's west-facing edge on M4.
+
+The block routes on M1 to M7. Every fourth track of M6 and M7 is left free of the block's metal for the GPU's own routes over the block, at 0.016 + 0.256 n um from the block's origin (M6 in y, M7 in x), over the whole L. The chip's M6 and M7 tracks must pass through these positions. In R0 the block's origin therefore lies on the chip's 0.256 um period of these tracks, and a copy mirrored about either axis needs its origin 0.032 um off that period.
+
+M8 and M9 carry the block's power mesh. The M9 straps lie in pairs of one net, 5.376 um apart, with a pair of each net every 21.504 um. The block's static drop was analysed with 16 um bumps on these straps, each net on a square grid of 43.008 um, which gives 63 VDD and 52 VSS bumps inside the L.
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - bump centres (um)
+   * - VDD
+     - (4.568 + 43.008 i, 10.000 + 43.008 j)
+   * - VSS
+     - (15.320 + 43.008 i, 31.504 + 43.008 j)
+
+The chip must feed at least these bumps. The block's own drop budget of 3%, shared out between the slice and the top as the Specification gives in its Floorplan section, does not cover the package and the chip's grid, whose drop comes on top.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of both levels from their routed layouts into ``build/handoff/rop_slice`` and ``build/handoff/dione_rop``. ``HANDOFF_OUT`` names another folder, and ``HANDOFF_SLICE_RESULTS``, ``HANDOFF_SLICE_VIEWS`` and ``HANDOFF_TOP_RESULTS`` name other layouts. From an empty folder it takes about 1.5 minutes with four threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - content
+     - corner or mode
+     - how it is made
+   * - ``<level>.gds``
+     - layout, with the kit's cells and, at the top, the slices merged in
+     -
+     - copied from the layout flow
+   * - ``<level>.odb``, ``<level>.def``
+     - routed database, in the layout tool's format and as DEF
+     -
+     - the database copied from the layout flow, the DEF written from it
+   * - ``<level>.v``, ``<level>.pg.v``
+     - netlist without and with supply connections
+     -
+     - the first copied from the layout flow, the second written from the database
+   * - ``<level>.spef``
+     - parasitics
+     - all corners
+     - extraction of the layout flow, which serves every corner because ASAP7 has one set of wire values
+   * - ``<level>.func.sdc``, ``<level>.shift.sdc``
+     - constraints with the port budgets resolved
+     - ``func``, ``shift``
+     - written from a routed timing session at SS, then read back once in a fresh OpenSTA session
+   * - ``<level>_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - timing model
+     - SS, TT, FF, ``func``
+     - one session a corner on the routed database and its parasitics, from constraints without driving cells
+   * - ``rop_slice.lef``
+     - abstract with every layer in use (M1 to M6) blocked over the whole slice
+     -
+     - written in the SS model session of the slice
+   * - ``dione_rop.lef``
+     - abstract of the L outline with its pins, its supply pins on M9 and blockages over the L alone
+     -
+     - written from the database, the blockages drawn again over the outline
+   * - ``rop_slice.pins``
+     - pin order: edge, name, layer and position of each signal pin
+     -
+     - written in the SS model session of the slice
+   * - ``<level>.rules.txt``
+     - reserved tracks, clock trunk layers, padding and outline
+     -
+     - the rules report run on the hand-off database
+
+The slice's views are copies of those that the top was built on, so the top and its hand-off agree.
+
+Constraints. The constraints of the project count each port budget from the routed tree's mean clock arrival through procs of the sign-off installation. The hand-off SDC is written out after these have run, so each budget names its reference register (``-reference_pin``) and the file sources nothing. It holds ``set_propagated_clock`` and lists the registers of the clock-crossing bounds by name. The reference registers are chosen at SS. The reference pins lie inside the level, so the file must be read with that level's netlist, not with its timing model. ``make handoff`` fails when a readback prints any warning or error, when its log lacks the last line, or when the file defines a proc. ``make handoff-cases`` reads the broken files in ``tests/cases/handoff`` (a budget that calls the sign-off helper, a port that does not exist, a proc of the file's own) and passes only if each readback fails with its expected message.
+
+Top model. The timer writes a model of the whole top, with the slices in it as their models. It leaves out path exceptions with ``-to`` or ``-through``. In this design these are only the register-to-register bounds between ``gpu_clk`` and ``fab_clk``, which no port path crosses, so the model's port arcs are complete. Its input checks and output delays hold the block's clock tree, so the chip's tree must deliver the clock to the ports, not to the registers inside.
+
+Rules at chip level
+-------------------
+
+``make handoff-rules RULES_DB=<file> RULES_LEVEL=<level>`` runs the reserved-track, clock-trunk and padding report and the outline check on any database of either level, as ``.odb`` or as DEF, and fails on any violation. A DEF is read with the kit's LEF and Liberty files and, at the top, with the slice's abstract and SS model, because only the Liberty files mark the SRAM and slice clock pins as register clock pins. ``RULES_LEFS`` and ``RULES_LIBS`` replace these lists. The report goes to ``build/handoff/rules``. It takes about 6 s on the top's DEF.
+
+The script counts the reserved tracks from the die origin and takes the die outline as the block's, so it must be given the block alone, for example after a chip-level ECO or fill on the block, written as DEF with the block's own origin and outline. A whole-chip database is no valid input, since the GPU's own routes then lie on the reserved tracks.
+
+Timing models against flat timing
+---------------------------------
+
+``make handoff-compare`` times the top twice at SS and at FF in ``func``: once with each slice as its timing model, and once flat with the slice's netlist and parasitics under each instance, as the project's own flat check does. For every port of the slice it reports the worst setup and hold slack of the paths through that port over all eight copies. Both sessions read the same kit libraries as the models (the flat check of the project also reads a later SIMPLE RVT library at FF).
+
+The figures below are the model's slack minus the flat slack, in ps, on the slice layout of dbe831f and the top layout of 3360c02. A positive figure means that the model is optimistic. The link ports are grouped, with the range over their ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - setup, SS
+     - hold, SS
+     - setup, FF
+     - hold, FF
+   * - ``dn_*`` (7 inputs)
+     - -0.3 to +0.6
+     - -1.0 to 0.0
+     - -0.4 to +0.9
+     - -1.0 to +0.2
+   * - ``gpu_rst_n``
+     - +5.5
+     - -10.6
+     - +18.3
+     - -13.4
+   * - ``scan_in``
+     - +5.5
+     - -10.9
+     - +18.2
+     - -13.2
+   * - ``up_*`` (7 outputs)
+     - -2.5 to -1.4
+     - +0.8 to +1.5
+     - -1.4 to -0.4
+     - +0.5 to +1.4
+   * - ``scan_out``
+     - -24.1
+     - -6.1
+     - -34.3
+     - +0.3
+
+The link ports agree within 2.5 ps. The model is optimistic only in setup on ``gpu_rst_n`` and ``scan_in``, by up to 18.3 ps, where the flat setup slack is at least 95.4 ps at SS and 234.0 ps at FF. It is pessimistic in hold on those two ports and in setup on ``scan_out``. The cause of these differences has not been analysed. ``gpu_clk``, ``scan_en`` (held at 0 in ``func``) and ``up_drain_two`` (not read by the top) have no timed path. No port path passes through an SRAM, because every slice input goes straight into a flip-flop and every output comes straight from one, so none of these figures rests on the SRAM's typical-only view. The script marks any such path as an estimate. ``shift`` and the top's own model were not compared.
+
+Timing model caveats
+--------------------
+
+- Each corner's model is written in a session of its own, because with several corners loaded the timer gives the fast model the slow clock-to-output, which hides hold misses at the next level.
+- The models are written from constraints without ``set_driving_cell``, because the driver of the clock port would be counted into every arc.
+- A model holds the delays of one routed layout. Any change of a level's layout needs its models written again.
+- The models are written with the constraints' derates in force (5% on cells and nets, 10% on the SRAM). A session that derates them again counts the derate twice on their delay arcs.
+- The SRAM has a typical view only, and its derate of 10% stands for its slow and fast corners. Paths inside the slice through the SRAMs, which the models do not show, rest on that estimate.
+- The models cover ``func`` only. Shift timing at chip level needs the netlist, the parasitics and ``<level>.shift.sdc``.
+
+Views as run
+------------
+
+``make handoff`` was run on the slice layout of dbe831f and on the top layout of 3360c02. Both readbacks of each level printed no warning (``rop_slice``: 1 clock, 68 inputs, 80 outputs; ``dione_rop``: 2 clocks, 231 inputs, 267 outputs), the top's models were written at all three corners, and the rules reports passed at both levels. ``make handoff-cases`` failed each broken file with its expected message. The views of the top's later layout have not been made yet.
