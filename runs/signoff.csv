@@ -4,19 +4,19 @@ dione_rop,bench_encode_cycles,128
 dione_rop,bench_fragments_per_kcycle,1989
 dione_rop,bench_latency_cycles,10
 dione_rop,bench_slice_quads_per_kcycle,969
-dione_rop,cell_area_um2,5719.24
+dione_rop,cell_area_um2,6356.53
 dione_rop,core_area_um2,242726
 dione_rop,die_area_um2,244898
 dione_rop,excepted_endpoints,640
 dione_rop,exceptions,5
-dione_rop,hold_slack_ns,0.002466
+dione_rop,hold_slack_ns,0.009314
 dione_rop,max_delays_ns,1
 dione_rop,period_ns,1
-dione_rop,power_mw,206.002
-dione_rop,setup_slack_ns,0.032911
+dione_rop,power_mw,205.984
+dione_rop,setup_slack_ns,0.034749
 dione_rop,synth_cells,24724
 dione_rop,timed_endpoints,44838
-dione_rop,wire_length_um,552920
+dione_rop,wire_length_um,557752
 rop_slice,bench_drain_cycles,1049
 rop_slice,bench_encode_cycles,128
 rop_slice,bench_fragments_per_kcycle,1989
