@@ -61,10 +61,9 @@ export CLOCK_MAX_SKEW = 40
 export CLOCK_CLUSTER_SIZE = 24
 # Hold repair at global route kept 10 ps, and sign-off then read 1.1 ps at
 # FF on input paths into the distributor, whose capture clocks lie up to
-# 35 ps after the mean arrival that the port budgets count from. Routed clock
-# wires came out slower than estimated, and the repair session, with both
-# corners loaded, read the fast corner's hold about 14 ps better than a
-# session of that corner alone. Repair therefore keeps 35 ps.
+# 35 ps after the mean arrival that the port budgets count from. The wire
+# estimates at global route overstate the hold of these short paths by 10 to
+# 25 ps against the routed extraction, so repair keeps 35 ps.
 export HOLD_SLACK_MARGIN = 35
 
 # Repair keeps slews a fifth under the limit, because long spine wires gain
