@@ -85,8 +85,8 @@ The plan was reviewed before design work by reviewers who had only the requireme
    * - S3
      - The top's IR-drop analysis could count only its own cells and miss the slices' 96 mW of SRAM and their logic.
      - medium
-     - Sign-off counts each hardened slice at the power of its own run (24.69 mW, SRAMs included), so the top's check carries the slices' load. The case held: with that load the first top grid dropped 9.2% on VDD against 2%. The grid was reworked (an M7 band over each slice, a denser M8 and M9 mesh, bump pads as several feed points) and reads 1.47% in a partial run.
-     - top-level sign-off, ir check: open in ``signoff/pending`` until a whole run on the reworked grid
+     - Sign-off counts each hardened slice at the power of its own run (24.69 mW, SRAMs included), so the top's check carries the slices' load. The case held: with that load the first top grid dropped 9.2% on VDD against 2%. The grid was reworked (an M7 band over each slice, a denser M8 and M9 mesh, bump pads as several feed points) and reads 1.47% on VDD and 1.50% on VSS.
+     - top-level sign-off, ir check, whole run on the layout of e4ec406
    * - S4
      - After a fabric reset alone, the copied registers hold reset values, and the next tile writes to address 0 with a width of 0.
      - high

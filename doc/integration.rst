@@ -200,7 +200,7 @@ Timing models against flat timing
 
 ``make handoff-compare`` times the top twice at SS and at FF in ``func``: once with each slice as its timing model, and once flat with the slice's netlist and parasitics under each instance, as the project's own flat check does. For every port of the slice it reports the worst setup and hold slack of the paths through that port over all eight copies. Both sessions read the same kit libraries as the models (the flat check of the project also reads a later SIMPLE RVT library at FF).
 
-The figures below are the model's slack minus the flat slack, in ps, on the slice layout of dbe831f and the top layout of 3360c02. A positive figure means that the model is optimistic. The link ports are grouped, with the range over their ports.
+The figures below are the model's slack minus the flat slack, in ps, on the slice layout of dbe831f and the top layout of e4ec406. A positive figure means that the model is optimistic. The link ports are grouped, with the range over their ports.
 
 .. list-table::
    :header-rows: 1
@@ -211,32 +211,32 @@ The figures below are the model's slack minus the flat slack, in ps, on the slic
      - setup, FF
      - hold, FF
    * - ``dn_*`` (7 inputs)
-     - -0.3 to +0.6
-     - -1.0 to 0.0
-     - -0.4 to +0.9
+     - 0.0 to +0.5
+     - -0.9 to +0.5
+     - -0.4 to +0.4
      - -1.0 to +0.2
    * - ``gpu_rst_n``
-     - +5.5
-     - -10.6
+     - +7.6
+     - -8.4
      - +18.3
-     - -13.4
+     - -14.3
    * - ``scan_in``
-     - +5.5
-     - -10.9
-     - +18.2
-     - -13.2
+     - +7.6
+     - -7.9
+     - +18.6
+     - -13.7
    * - ``up_*`` (7 outputs)
-     - -2.5 to -1.4
-     - +0.8 to +1.5
-     - -1.4 to -0.4
-     - +0.5 to +1.4
+     - -2.6 to -1.7
+     - +0.7 to +1.4
+     - -1.2 to -0.5
+     - +0.5 to +1.1
    * - ``scan_out``
-     - -24.1
-     - -6.1
-     - -34.3
-     - +0.3
+     - -44.7
+     - -26.9
+     - -40.3
+     - +0.4
 
-The link ports agree within 2.5 ps. The model is optimistic only in setup on ``gpu_rst_n`` and ``scan_in``, by up to 18.3 ps, where the flat setup slack is at least 95.4 ps at SS and 234.0 ps at FF. It is pessimistic in hold on those two ports and in setup on ``scan_out``. The cause of these differences has not been analysed. ``gpu_clk``, ``scan_en`` (held at 0 in ``func``) and ``up_drain_two`` (not read by the top) have no timed path. No port path passes through an SRAM, because every slice input goes straight into a flip-flop and every output comes straight from one, so none of these figures rests on the SRAM's typical-only view. The script marks any such path as an estimate. ``shift`` and the top's own model were not compared.
+The link ports agree within 2.6 ps. The model is optimistic only in setup on ``gpu_rst_n`` and ``scan_in``, by up to 18.6 ps, where the flat setup slack is at least 87.6 ps at SS and 250.3 ps at FF. It is pessimistic in hold on those two ports and in setup on ``scan_out``. The cause of these differences has not been analysed. ``gpu_clk``, ``scan_en`` (held at 0 in ``func``) and ``up_drain_two`` (not read by the top) have no timed path. No port path passes through an SRAM, because every slice input goes straight into a flip-flop and every output comes straight from one, so none of these figures rests on the SRAM's typical-only view. The script marks any such path as an estimate. ``shift`` and the top's own model were not compared.
 
 Timing model caveats
 --------------------
@@ -251,4 +251,4 @@ Timing model caveats
 Views as run
 ------------
 
-``make handoff`` was run on the slice layout of dbe831f and on the top layout of 3360c02. Both readbacks of each level printed no warning (``rop_slice``: 1 clock, 68 inputs, 80 outputs; ``dione_rop``: 2 clocks, 231 inputs, 267 outputs), the top's models were written at all three corners, and the rules reports passed at both levels. ``make handoff-cases`` failed each broken file with its expected message. The views of the top's later layout have not been made yet.
+``make handoff`` was run on the slice layout of dbe831f and on the top layout of e4ec406, in 82 s. Both readbacks of each level printed no warning (``rop_slice``: 1 clock, 68 inputs, 80 outputs; ``dione_rop``: 2 clocks, 231 inputs, 267 outputs), the top's models were written at all three corners, and the rules reports passed at both levels. ``make handoff-cases`` failed each broken file with its expected message, and ``make handoff-compare`` gave the table above.

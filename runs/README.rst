@@ -106,3 +106,53 @@ One row per run that reached a stage worth recording. Slack is at the slow corne
      - not read
      - 0
      - not read
+   * - `top closure <top_closure.rst>`_ hold 25
+     - 35e9347 and trial edits
+     - dione_rop
+     - GDS, sign-off of slack and routing (routing failed: pins set back)
+     - +26.0
+     - 0
+     - +15.8
+     - not read
+     - 3 (sign-off routing)
+     - not read
+   * - `top closure <top_closure.rst>`_ hold 25, setup 30
+     - 35e9347 and trial edits
+     - dione_rop
+     - GDS, sign-off of slack (setup failed)
+     - -17.5
+     - -22.4
+     - +4.2
+     - not read
+     - not read
+     - not read
+   * - `top closure <top_closure.rst>`_ hold 20, pockets
+     - 35e9347 and trial edits
+     - dione_rop
+     - GDS, sign-off of slack and routing (routing failed)
+     - +30.9
+     - 0
+     - +12.6
+     - not read
+     - 1 (sign-off routing)
+     - not read
+   * - `top closure <top_closure.rst>`_ hold 20, pockets and blockers
+     - 35e9347 and trial edits
+     - dione_rop
+     - GDS, sign-off of slack and routing (routing failed)
+     - +41.9
+     - 0
+     - +1.5
+     - not read
+     - 6 (sign-off routing)
+     - not read
+   * - `top closure <top_closure.rst>`_ hold 35
+     - e4ec406
+     - dione_rop
+     - GDS, whole sign-off (only the stale pending row failed)
+     - +34.7
+     - 0
+     - +9.3
+     - not read
+     - 0
+     - 6,357
