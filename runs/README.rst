@@ -156,3 +156,23 @@ One row per run that reached a stage worth recording. Slack is at the slow corne
      - not read
      - 0
      - 6,357
+   * - `top closure <top_closure.rst>`_ make signoff
+     - 4ec56f0
+     - rop_slice
+     - GDS, whole sign-off passed, from a clean checkout
+     - +14.0
+     - 0
+     - +11.4
+     - not read
+     - 0
+     - 2,195
+   * - `top closure <top_closure.rst>`_ make signoff
+     - 4ec56f0
+     - dione_rop
+     - GDS, whole sign-off passed, from a clean checkout
+     - +34.7
+     - 0
+     - +9.3
+     - not read
+     - 0
+     - 6,357

@@ -190,4 +190,19 @@ The row was removed (582e2bc), and ``signoff/pending`` is gone. The run's figure
 
 The cell area grew by the hold buffers. DRC judges a sample of the die's windows in each run, and the sample differs from run to run.
 
-Not run here: the release run, and ``make signoff`` from a clean checkout, which follow in the next section.
+``make signoff`` from a clean checkout
+--------------------------------------
+
+``make signoff SIGNOFF_JOBS=8`` ran once, from 07:31 to 08:15 UTC (44 min 35 s), in a fresh clone of main at 4ec56f0 with an empty build folder and an empty home. It synthesized both levels, took the slice and then the top to GDS and their views, ran the sign-off command on each level, and then ``make checks``:
+
+.. code-block:: text
+
+   signoff: commit 4ec56f034a333bc0c6cda518f3b291ed96f2f867
+   signoff run signoff/rop_slice.toml
+   SIGNOFF PASS rop_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   signoff run signoff/dione_rop.toml
+   SIGNOFF PASS dione_rop: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   make checks
+   signoff: passed rop_slice dione_rop checks, not signed off nothing
+
+The rebuilt views equal those of the runs above byte for byte (the slice's netlist, SPEF, abstract and timing models, the top's DEF, netlist and SPEF), so the figures are the same: the slice at setup +14.0 ps and hold +11.4 ps, the top at setup +34.7 ps, hold +9.3 ps and IR drop 1.47% and 1.50%. The top's record check compared its figures with ``runs/signoff.csv`` (20 of 20 within 2%). The build took about 3 minutes, the slice's run 9, the top's 32 (DRC 32 of them, beside the other checks) and the checks 1. The own checks gave the figures of ``runs/own_checks.rst``.
