@@ -23,18 +23,20 @@ SLOW_LIBS := $(foreach vt,RVT LVT SLVT, \
     $(LIB_DIR)/fakeram7_256x32.lib
 SYNTH_VERSION := $(shell $(SYNTH) --version 2>/dev/null | head -1)
 
-# synthesis of one level: name, resets, black boxes, timing views of the black boxes
+# synthesis of one level: build name, resets, black boxes, timing views of the black boxes,
+# and for a variant its design description and top module
 define synth_level
 $(BUILD)/synth/$(1)/inputs.sha256: FORCE
-	$$(call stamp,$$(call design_files,$(1)) constraints/$(1).func.sdc constraints/$(1).tcl tools/synth.tcl $(4), \
+	$$(call stamp,$$(call description_files,$(or $(5),designs/$(1).json)) constraints/$(or $(6),$(1)).func.sdc \
+	    constraints/$(or $(6),$(1)).tcl tools/synth.tcl $(4), \
 	    $(SYNTH_VERSION) $(SYNTH_THREADS) $(2) $(3) $(SLOW_LIBS))
 
-$(BUILD)/synth/$(1)/$(1).v: $(BUILD)/synth/$(1)/inputs.sha256
+$(BUILD)/synth/$(1)/$(or $(6),$(1)).v: $(BUILD)/synth/$(1)/inputs.sha256
 	rm -rf $(BUILD)/synth/$(1)/stages
-	printf '%s\n' $$(call design_files,$(1)) > $(BUILD)/synth/$(1)/files.txt
+	printf '%s\n' $$(call description_files,$(or $(5),designs/$(1).json)) > $(BUILD)/synth/$(1)/files.txt
 	TMPDIR=/tmp PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_LIBS="$(SLOW_LIBS) $(4)" \
-	SYNTH_RESETS="$(2)" SYNTH_BLACKBOXES="$(3)" $(SYNTH) tools/synth.tcl $(1) $(BUILD)/synth/$(1) \
-	    constraints/$(1).func.sdc $(BUILD)/synth/$(1)/files.txt > $(BUILD)/synth/$(1)/synth.log 2>&1 \
+	SYNTH_RESETS="$(2)" SYNTH_BLACKBOXES="$(3)" $(SYNTH) tools/synth.tcl $(or $(6),$(1)) $(BUILD)/synth/$(1) \
+	    constraints/$(or $(6),$(1)).func.sdc $(BUILD)/synth/$(1)/files.txt > $(BUILD)/synth/$(1)/synth.log 2>&1 \
 	    || { tail -40 $(BUILD)/synth/$(1)/synth.log; exit 1; }
 	tclsh tools/cell_counts.tcl $(BUILD)/synth/$(1)/cells.txt > $(BUILD)/synth/$(1)/counts.txt
 	grep -h -E '^(Note: \[FLOW-04[0-2]\]|worst slack|total negative)' $(BUILD)/synth/$(1)/synth.log $(BUILD)/synth/$(1)/counts.txt
