@@ -5,7 +5,8 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 all: synth-slice synth-top
 
 # design files of a level, from its design description
-design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
+description_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+design_files = $(call description_files,designs/$(1).json)
 
 # A stamp holds the hashes of its inputs and is rewritten only when they change, so that
 # a stage reruns on new content and never on a new date alone.
@@ -24,6 +25,7 @@ include ci.mk
 include signoff.mk
 include flow/pictures.mk
 include flow/handoff.mk
+include scripts/bumps.mk
 
 FORCE:
 
