@@ -236,7 +236,82 @@ The figures below are the model's slack minus the flat slack, in ps, on the slic
      - -40.3
      - +0.4
 
-The link ports agree within 2.6 ps. The model is optimistic only in setup on ``gpu_rst_n`` and ``scan_in``, by up to 18.6 ps, where the flat setup slack is at least 87.6 ps at SS and 250.3 ps at FF. It is pessimistic in hold on those two ports and in setup on ``scan_out``. The cause of these differences has not been analysed. ``gpu_clk``, ``scan_en`` (held at 0 in ``func``) and ``up_drain_two`` (not read by the top) have no timed path. No port path passes through an SRAM, because every slice input goes straight into a flip-flop and every output comes straight from one, so none of these figures rests on the SRAM's typical-only view. The script marks any such path as an estimate. ``shift`` and the top's own model were not compared.
+``gpu_clk``, ``scan_en`` (held at 0 in ``func``) and ``up_drain_two`` (not read by the top) have no timed path. No port path passes through an SRAM, because every slice input goes straight into a flip-flop and every output comes straight from one, so none of these figures rests on the SRAM's typical-only view. The script marks any such path as an estimate.
+
+The link ports agree within 2.6 ps. The larger differences on ``gpu_rst_n``, ``scan_in`` and ``scan_out`` do not come from the slice's model. They come from the reference register of the top's port budgets, which the constraints choose in each session from the registers that the session can see. Flat, the mean clock arrival is taken over all 35,839 ``gpu_clk`` registers, 27,520 of them inside the slices. With the slices as models only the top's own 8,319 registers are left, and their clock arrives earlier. Every ``gpu_clk`` budget of the top therefore starts earlier in the model session. Among the paths through the slice's ports, only those of ``gpu_rst_n`` and ``scan_in`` start at an input of the top, and only those of ``scan_out`` end at an output of the top, so only they show the shift in this comparison. The link ports run from register to register and have no budget. No slice register runs on ``fab_clk``, so its reference is the same in both sessions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner, view
+     - registers counted
+     - reference register
+     - mean arrival (ps)
+     - reference arrival, early and late (ps)
+   * - SS, flat
+     - 35,839
+     - ``u_slice7/u_bank_merge.g_bank[3].last_data[19]``
+     - 461.4
+     - 428.8, 494.0
+   * - SS, models
+     - 8,319
+     - ``u_write_packer.g_fifo[6].u_fifo.g_entry[2].data[19]``
+     - 453.8
+     - 420.8, 486.8
+   * - FF, flat
+     - 35,839
+     - ``u_slice7/u_encoder.u_hold_slots.g_slot[0].g_quad[0].stored[58]``
+     - 259.1
+     - 239.5, 278.6
+   * - FF, models
+     - 8,319
+     - ``u_write_packer.g_fifo[4].u_fifo.g_entry[5].data[21]``
+     - 243.4
+     - 226.0, 260.8
+
+A setup path launches at the reference's late arrival and a hold path at its early one. The table below sets the shift of the reference against the difference of each check. The remainder, at most 0.8 ps, is the error of the slice's model on these ports, in line with the link ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port, check
+     - SS, difference
+     - SS, shift of the reference
+     - FF, difference
+     - FF, shift of the reference
+   * - ``gpu_rst_n``, setup
+     - +7.6
+     - +7.2
+     - +18.3
+     - +17.8
+   * - ``gpu_rst_n``, hold
+     - -8.4
+     - -8.0
+     - -14.3
+     - -13.5
+   * - ``scan_in``, setup
+     - +7.6
+     - +7.2
+     - +18.6
+     - +17.8
+   * - ``scan_in``, hold
+     - -7.9
+     - -8.0
+     - -13.7
+     - -13.5
+
+On ``scan_out`` the model session is pessimistic by the same shift and by clock reconvergence credit. Flat, the reference register lies in ``u_slice7``, the slice whose chain ends at the port, so the launch clock and the reference share the top's trunk into that slice, and the timer credits 45.2 ps at SS and 25.9 ps at FF. With the models the reference lies in the write packer and shares only the clock root, for a credit of 10.1 ps and 5.0 ps. The clock-to-output arcs agree within 1.6 ps. The credit depends on where the reference happens to lie and is not an error of the model.
+
+The other possible causes were checked on the same sessions with full path reports and found to contribute nothing beyond the remainder above:
+
+- Slews. The model's tables span 0 to 314 ps of clock slew and 0 to 316 ps of data slew at both corners. At the slice pins the top gives at most 128 ps at SS and 79 ps at FF (``scan_in``), and at most 88 ps and 56 ps on ``gpu_rst_n``, in either view, so no arc is extrapolated. The slice's model constraints set no input transition, but the tables are indexed by the slew that the top delivers, so this does no harm.
+- Reset inside the slice. ``gpu_rst_n`` reaches exactly one register (``rst_n``) through an input buffer and two hold buffers. The reset tree, about 920 gate inputs behind 42 buffers and inverters, hangs from that register's output. It is a register-to-register path of the slice and lies in neither view of the port check.
+- Endpoints. Each compared path ends at the same first register in both views (``rst_n``, or the first scan cell of the chain), so no setup arc of the model stops short of the flat path.
+- Clock latency. The model's arcs include the slice's own latency from its ``gpu_clk`` pin to the register (about 85 ps to ``rst_n`` at FF), and once the reference is aligned they match the flat paths within the remainder.
+
+Margin. Where the top is timed with the slices as models and with the project's constraints, the setup slack of the paths from ``gpu_rst_n`` and ``scan_in[4:0]`` into the slices must be reduced by 8 ps at SS and 19 ps at FF. This applies to the top's hand-off SDC, whose reference was chosen in a session with the SS model (``u_write_packer.g_fifo[6].u_fifo.g_entry[2].data[19]``), and to any chip session that reads it. The top's sign-off also reads the slice models, but the reference that it chooses was not checked. TT was not compared, and the FF figure is used there. The same shift applies to every other ``gpu_clk`` input budget of the top in such a session, because all of them count from the same register. Hold on these ports and setup on ``scan_out`` need no margin, because the model session is pessimistic there. The worst hold path of ``scan_out`` at FF runs from one slice into the next and agrees within 0.4 ps. The flat setup slack on ``gpu_rst_n`` and ``scan_in`` is at least 87.6 ps at SS and 250.3 ps at FF, so the margin is covered at both corners.
+
+Change for the next base revision. The slice's model needs no change for these figures, neither in ``flow/views.tcl`` nor in the slice's constraints. The top's references must be chosen once on the flat design and then held in every session that holds the slices as models. A register inside a slice does not exist in such a session, so each budget is written instead against the clock port, with the flat reference's late arrival added to the maximum delay and its early arrival to the minimum, for each corner. ``flow/handoff/sdc.tcl`` would write these files from a flat session of the top, with the slice's netlist and parasitics under each copy as the flat check reads them. The top's model session in ``flow/views.tcl``, the model side of ``make handoff-compare`` and the top's sign-off would then read them without the driving cell. The views of release 1.0 stay as built. ``shift`` and the top's own model were not compared, and the top's sign-off was not run again for these figures.
 
 Timing model caveats
 --------------------
