@@ -25,6 +25,7 @@ include ci.mk
 include signoff.mk
 include flow/pictures.mk
 include flow/handoff.mk
+include eco/eco.mk
 include scripts/bumps.mk
 
 FORCE:

@@ -10,6 +10,10 @@ CI_FUNCTION_CHECKS = lock,design,bench,mutants$(if $(CI_COVERAGE),$(comma)$(CI_C
 ci-function:
 	signoff run signoff/dione_rop.toml -j $(CI_JOBS) --only $(CI_FUNCTION_CHECKS) --out $(BUILD)/signoff/ci-function
 
+# function checks of the ECO of release 1.1, on the patched copy of the RTL and testbench
+ci-eco-function: eco-sources
+	signoff run signoff/$(ECO_NAME).toml -j $(CI_JOBS) --only lock,design,bench --out $(BUILD)/signoff/ci-eco-function
+
 # the slice through placement, and its placed views
 PLACED_SLICE_DB = $(call layout_results,rop_slice)/3_place.odb
 PLACED_SLICE_DEF = $(CI_BUILD)/rop_slice.place.def
@@ -74,7 +78,7 @@ ci-early-top:
 	  --out $(BUILD)/signoff/ci-early-dione_rop
 
 # Every step runs even after one has failed, so that a run shows all that fails, and the run fails if any did.
-CI_STEPS = ci-function \
+CI_STEPS = ci-function ci-eco-function bumps-cases \
   synth-slice slice-place slice-placed-views slice-placed-check placed-cases slice-check slice-rules layout-cases \
   ci-equiv ci-early-slice synth-top ci-early-top checks-bad
 
@@ -93,4 +97,4 @@ ci:
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-.PHONY: ci ci-function ci-equiv ci-early-slice ci-early-top slice-placed-views slice-placed-check placed-cases
+.PHONY: ci ci-function ci-eco-function ci-equiv ci-early-slice ci-early-top slice-placed-views slice-placed-check placed-cases

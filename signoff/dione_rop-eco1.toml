@@ -1,0 +1,15 @@
+include = ["signoff/dione_rop.limits.toml", "signoff/dione_rop.common.toml", "signoff/dione_rop.bumps.toml"]
+name = "dione_rop-eco1"
+design = "eco/dione_rop-eco1.json"
+
+# the ECO of release 1.1 on the routed 1.0 top, from make eco-views
+[files]
+synth = "build/synth/dione_rop-eco1/dione_rop.v"
+def = "build/layout/views/dione_rop-eco1/dione_rop.def"
+gds = "build/layout/views/dione_rop-eco1/dione_rop.gds"
+
+[frozen]
+start = "build/layout/views/dione_rop/dione_rop.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["_41092_"]
+reason = "_41092_ is the NOR2 gate that drove the next state of the descriptor handshake flop; the patch replaces it by an AND3 gate of the resynthesized netlist"
