@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the requirements and the plan, and again later from the requirements and the plan alone. Each finding below was worked through as a concrete case, and the plan was fixed where the case held. The last column names the testbench run (``+test=NAME`` of the top-level testbench) or the layout run that covers the finding.
+The plan was reviewed before design work by reviewers who had only the requirements and the plan, and again later from the requirements and the plan alone. Each finding below was worked through as a concrete case, and the plan was fixed where the case held. The last column names the testbench run (``+test=NAME`` of the top-level testbench) or the layout run that covers the finding. Findings E1 to E3 were traced in the released 1.0 RTL against the Interface chapter and are handled in release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -102,3 +102,18 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - medium
      - The limit is 32, which gives 970.
      - ``one_slice`` run, measured while the encoder has a full buffer
+   * - E1
+     - With ``CTRL.enable`` set and the sequencer idle, ``fab_rst_n`` is pulsed. The copy of the reset values loads the ``gpu_clk`` shadows at edge T, but ``bin_tile_ready`` was registered from the enable before T and is still high in the next cycle. Descriptor (5,3) offered then is taken at T+1, and its tile is written with bases, attributes and clear color 0 and reported done. Software clearing ``CTRL.enable`` opens the same window.
+     - high
+     - Release 1.1 (ECO 1): the ``gpu_clk`` side tells the sequencer when a copy loads, and ``bin_tile_ready`` is low in the cycle after that edge, so its flop always samples the enable of the copy in place. A descriptor offered in that cycle waits one cycle. Every throughput and latency figure of the testbench is unchanged.
+     - ``enable_reset_fab``, ``enable_clear`` and ``enable_reset_both`` runs of the 1.1 testbench, each failing on the 1.0 RTL
+   * - E2
+     - ``bin_done_ready`` is held low. Tile A's report waits, B drains, and C is taken with one report waiting. B's report arrives (2), C ends and swaps, C's header response arrives (3), and a tile still waiting for its header response when C was taken adds a fourth, against the two that the Interface chapter allowed.
+     - low
+     - No RTL change. The two-report condition bounds when a descriptor is taken, not how many reports the tiles in flight can leave, and holding every tile until the binner takes its report would stall the drain that the throughput target needs. The Interface chapter (Binner handshake) now states up to eight waiting reports, one for each tile held, as an erratum of 1.0.
+     - ``reports_waiting`` run, which counts four and holds the bound of eight, and fails with ``+reports_bound=2``
+   * - E3
+     - ``gpu_rst_n`` is held low for 400 cycles while a tile is busy. A read of ``STATUS`` 100 ``fab_clk`` cycles in returns ``synced`` and ``busy`` set, because no status copy is sent during the reset, against the 64-cycle bound on read-only values.
+     - low
+     - No RTL change. A fix needs the ``gpu_clk`` reset carried into the ``fab_clk`` domain as a new crossing, or a time-out on the copies, for a register that software reads only while the block runs. The Interface chapter (AHB-Lite slave, registers) now states that the read-only values hold their last copy while ``gpu_rst_n`` is low and follow again within 64 ``fab_clk`` cycles of the release, as an erratum of 1.0.
+     - ``status_gpu_reset`` run, which fails with ``+status_strict=1``

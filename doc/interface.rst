@@ -116,9 +116,9 @@ Binner handshake
      - out
      - coordinates of the finished tile
 
-The binner sends one descriptor for each tile, before or while the tile's fragments arrive. ``bin_tile_ready`` is high only when the ``gpu_clk`` side holds a configuration copy with ``CTRL.enable`` set, the previous tile has ended on both fragment ports and has been handed to the encoders, and fewer than two done reports are waiting. Taking a descriptor starts the tile: its clear color, bases, width and AXI attributes are captured then, and the fragment ports open for it.
+The binner sends one descriptor for each tile, before or while the tile's fragments arrive. ``bin_tile_ready`` is high only when the ``gpu_clk`` side holds a configuration copy with ``CTRL.enable`` set, the previous tile has ended on both fragment ports and has been handed to the encoders, and fewer than two done reports are waiting. It is low in the cycle after each edge at which a configuration copy loads, so that a descriptor is never taken under a copy whose enable was 0. A descriptor offered in that cycle is taken one cycle later. Taking a descriptor starts the tile: its clear color, bases, width and AXI attributes are captured then, and the fragment ports open for it.
 
-The block reports each tile as done, in tile order, once every write response of the tile, header included, has been received. Up to two reports wait for ``bin_done_ready``. A report stays offered, with its values unchanged, until it is taken.
+The block reports each tile as done, in tile order, once every write response of the tile, header included, has been received. A report stays offered, with its values unchanged, until it is taken. A descriptor is taken only while fewer than two reports wait, but the tiles already in flight at that moment still finish, so up to eight reports, one for each tile held, can wait for ``bin_done_ready``. The binner must keep room for eight.
 
 Tile index. The tile index is ``t = bin_tile_y * SURFACE_WIDTH + bin_tile_x``, a 16-bit value.
 
@@ -284,7 +284,7 @@ An address phase is taken at an edge at which ``ahb_hsel``, ``ahb_hready`` and `
      - 0
      - bit 0 ``valid``, bits 2:1 the response, bits 15:8 and 23:16 the ``x`` and ``y`` of the tile
 
-The registers live on ``fab_clk``. The set of RW values (with a pending ``err_clear``) is copied whole to the ``gpu_clk`` side over and over, and a write reaches it within 64 ``fab_clk`` cycles. The read-only values are copied back the same way and lag the ``gpu_clk`` side by at most 64 ``fab_clk`` cycles. After ``fab_rst_n`` the read-only registers read 0 until the first copy back arrives.
+The registers live on ``fab_clk``. The set of RW values (with a pending ``err_clear``) is copied whole to the ``gpu_clk`` side over and over, and a write reaches it within 64 ``fab_clk`` cycles. The read-only values are copied back the same way and lag the ``gpu_clk`` side by at most 64 ``fab_clk`` cycles while ``gpu_rst_n`` is high. While ``gpu_rst_n`` is low no copy is sent back, and ``STATUS``, ``TILE_COUNT`` and ``ERROR`` keep the values of the last copy taken before the reset, ``synced`` and ``busy`` included. They follow the ``gpu_clk`` side again within 64 ``fab_clk`` cycles of the release edge. The first configuration copy usually lands before the first copy back, so ``synced`` does not show that ``gpu_rst_n`` was asserted. ``TILE_COUNT`` returning to 0 does. After ``fab_rst_n`` the read-only registers read 0 until the first copy back arrives.
 
 A tile uses the values that the ``gpu_clk`` side holds when its descriptor is taken, so a register write never changes a tile that has already started. Clearing ``CTRL.enable`` stops new tiles only.
 

@@ -300,3 +300,5 @@ RTL freeze
 ----------
 
 The RTL is frozen at commit be01b76. Both levels were taken from it to GDS and through sign-off. A later change to the RTL needs a reason from a sign-off report, a review finding or a failing test, and is made as an ECO with its own sign-off configuration.
+
+Release 1.1 changes the top's RTL by one ECO (``eco/rtl.patch``). ``cfg_cdc`` gives the tile sequencer a signal that is high in the cycle before a configuration copy loads the ``gpu_clk`` shadows, and ``bin_tile_ready`` is low in the cycle after that edge (finding E1). The released sources stay as they are, and the patch is applied to a copy in the build folder. The slice is unchanged.

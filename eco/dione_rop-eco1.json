@@ -78,11 +78,7 @@
       "+test=reset_both",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=enable_reset_fab",
-      "+test=enable_clear",
-      "+test=enable_reset_both",
-      "+test=reports_waiting",
-      "+test=status_gpu_reset"
+      "+test=handshake_errata"
     ]
   },
   "spec": "doc/specification.rst",

@@ -102,3 +102,11 @@ eco-checks: eco-sources
 	$(MAKE) --no-print-directory -k checks $(ECO_CHECKS)
 
 .PHONY: eco-final-rules eco-checks
+
+# hand-off views of release 1.1: the ECO top beside the 1.0 slice
+ECO_HANDOFF_OUT ?= $(BUILD)/handoff-1.1
+
+eco-handoff: eco-layout
+	$(MAKE) --no-print-directory handoff HANDOFF_OUT=$(ECO_HANDOFF_OUT) HANDOFF_TOP_RESULTS=$(ECO_RESULTS)
+
+.PHONY: eco-handoff

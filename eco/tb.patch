@@ -65,21 +65,27 @@
      end
    end
  
-@@ -330,6 +357,11 @@
-     start_forbidden_after = 0;
-     last_progress = 0;
-     mark_accept = 0;
-+    last_take_edge = -1;
-+    reports_waiting_max = 0;
-+    watch_attr = 0;
-+    forbidden_attr = '0;
-+    forbidden_bursts = 0;
+@@ -320,16 +347,10 @@
+     end
+     void'($urandom(seed));
+     fab_phase = 0.05 + 0.001 * $urandom_range(2400);
+-    reset_knobs();
+     fab_regs = new();
+     job_cfg = new();
+-    forget_tiles();
++    clear_bench();
+     failures = 0;
+-    fragments_taken = 0;
+-    allow_start = 0;
+-    start_forbidden_after = 0;
+-    last_progress = 0;
+-    mark_accept = 0;
      tb_if.gpu_rst_n = 1'b0;
      tb_if.fab_rst_n = 1'b0;
      tb_if.ahb_hsel = 1'b0;
 --- a/tb/rop_bench.svh
 +++ b/tb/rop_bench.svh
-@@ -1043,6 +1043,371 @@
+@@ -1043,6 +1043,420 @@
        check_status("random");
      endtask
  
@@ -448,10 +454,59 @@
 +      check_status("status_gpu_reset");
 +    endtask
 +
++    // both resets as at power-up, with the bench cleared while they are low
++    task restart();
++      fork
++        begin
++          @(posedge vif.gpu_clk);
++          vif.gpu_rst_n <= 1'b0;
++        end
++        begin
++          @(posedge vif.fab_clk);
++          vif.fab_rst_n <= 1'b0;
++          vif.ahb_hsel <= 1'b0;
++          vif.ahb_htrans <= 2'b00;
++        end
++      join
++      clear_bench();
++      vif.hready_low = 1'b0;
++      wait_fab(4);
++      @(posedge vif.gpu_clk);
++      vif.gpu_rst_n <= 1'b1;
++      @(posedge vif.fab_clk);
++      vif.fab_rst_n <= 1'b1;
++      @(posedge vif.gpu_clk);
++    endtask
++
++    // the release 1.1 checks in one run, each started as if alone
++    task test_handshake_errata();
++      start_part("enable_reset_fab", 0);
++      test_enable_reset_fab();
++      start_part("enable_clear", 1);
++      test_enable_clear();
++      start_part("enable_reset_both", 1);
++      test_enable_reset_both();
++      start_part("reports_waiting", 1);
++      test_reports_waiting();
++      start_part("status_gpu_reset", 1);
++      test_status_gpu_reset();
++      test_name = "handshake_errata";
++    endtask
++
++    // failures are named after the part, and those in the restart after the whole run
++    task start_part(string name, bit full_reset);
++      test_name = "handshake_errata";
++      if (full_reset) begin
++        restart();
++      end
++      $display("NOTE handshake_errata part %s from edge %0d", name, now_edge());
++      test_name = name;
++    endtask
++
      task run(string name);
        case (name)
          "workload": test_workload();
-@@ -1055,6 +1420,11 @@
+@@ -1055,6 +1469,12 @@
          "reset_fab": test_reset_fab();
          "reset_both": test_reset_both();
          "random": test_random();
@@ -460,6 +515,7 @@
 +        "enable_reset_both": test_enable_reset_both();
 +        "reports_waiting": test_reports_waiting();
 +        "status_gpu_reset": test_status_gpu_reset();
++        "handshake_errata": test_handshake_errata();
          default: fail($sformatf("unknown test %s", name));
        endcase
      endtask
@@ -519,3 +575,30 @@
      config_settled_at = 0;
    endfunction
  
+@@ -415,6 +430,26 @@
+     descriptor_queue.delete();
+   endfunction
+ 
++  // knobs, register model and scoreboard as at power-up
++  function automatic void clear_bench();
++    reset_knobs();
++    flush_stimulus();
++    fab_regs.reset();
++    job_cfg.reset();
++    forget_tiles();
++    memory.delete();
++    fragments_taken = 0;
++    allow_start = 0;
++    start_forbidden_after = 0;
++    last_progress = now_edge();
++    mark_accept = 0;
++    last_take_edge = -1;
++    reports_waiting_max = 0;
++    watch_attr = 0;
++    forbidden_attr = '0;
++    forbidden_bursts = 0;
++  endfunction
++
+   `include "rop_bench.svh"
+ 
+ endpackage

@@ -13,3 +13,17 @@ start = "build/layout/views/dione_rop/dione_rop.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = ["_41092_"]
 reason = "_41092_ is the NOR2 gate that drove the next state of the descriptor handshake flop; the patch replaces it by an AND3 gate of the resynthesized netlist"
+
+# the ECO's size: four gates of the patch, one gate that it replaces, and the
+# twelve nets whose pins changed
+[[goal]]
+figure = "cells_added"
+max = 4
+
+[[goal]]
+figure = "cells_removed"
+max = 1
+
+[[goal]]
+figure = "nets_rerouted"
+max = 12
