@@ -73,11 +73,45 @@ The check of fragments that write no pixel ran on port 0 alone in these runs. It
 
 Unit testbenches under ``tests/unit/`` were used while the units were written. They are developer tests and are not part of sign-off.
 
+Release 1.1 testbench
+---------------------
+
+The testbench of release 1.1 is the released one with ``eco/tb.patch`` applied to a copy (``make eco-sources``), and its runs are those of ``eco/dione_rop-eco1.json``: the eleven runs above and ``handshake_errata``. That run holds five parts, each started from both resets with the testbench's own state cleared. The parts also run alone under their own names.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - content
+     - judged by
+   * - ``enable_reset_fab``
+     - a fabric reset with the sequencer idle and ``bin_tile_ready`` high, then descriptor (5,3) offered 0 to 27 ``gpu_clk`` cycles after the reset, at two clock phases
+     - no burst may carry the attributes of the reset copy (AWID, AWCACHE and AWPROT 0), and each sweep must see a descriptor taken under the old copy and one left waiting
+   * - ``enable_clear``
+     - ``CTRL.enable`` cleared by software and ``AXI_ATTR`` written to a marker right behind it, descriptor offered 0 to 39 cycles after the write, at two write phases
+     - no burst may carry the marker
+   * - ``enable_reset_both``
+     - ``fab_rst_n`` from 6 cycles before to 30 after ``gpu_rst_n``, a descriptor offered throughout, then the sweep of ``enable_reset_fab`` behind a ``gpu_clk`` reset
+     - as ``enable_reset_fab``
+   * - ``reports_waiting``
+     - ``bin_done_ready`` held low and write responses held back while tiles A, B, C and one more drain
+     - ``FIGURE reports_waiting_max``, at most 8 (``+reports_bound``), reports in tile order, and no descriptor taken while two or more reports wait
+   * - ``status_gpu_reset``
+     - ``gpu_rst_n`` low for 400 cycles with a tile busy, ``STATUS``, ``TILE_COUNT`` and ``ERROR`` read 100 ``fab_clk`` cycles in and then every cycle from the release
+     - values during the reset equal the last copy before it, and the post-reset values are read within 64 ``fab_clk`` cycles (``+status_strict=1`` checks the 1.0 text instead)
+
+Every run of the 1.1 testbench also fails when a descriptor is taken while two or more done reports wait. On the 1.0 RTL the three E1 parts fail (22 checks each in the simulator) and the others pass. ``+reports_bound=2`` and ``+status_strict=1`` fail on both RTLs, which shows the 1.0 text of the Interface chapter failing. ``runs/eco1.rst`` quotes the failures.
+
 Known weaknesses
 ----------------
 
-- The limit of two waiting done reports is checked only loosely.
-- ``STATUS``, ``TILE_COUNT`` and ``ERROR`` are read only while traffic is quiet. An ``err_clear`` racing a new error, and ``STATUS.synced`` falling after ``gpu_rst_n``, are not tested.
+- The limit of two waiting done reports is checked only loosely by the 1.0 testbench. The 1.1 testbench counts the waiting reports and checks the bound of eight, but the case it builds reaches four, and no run tries for eight.
+- In Verilator, which the sign-off command uses, the E1 parts' own monitor line (a burst with the attributes of a copy whose enable is 0) does not appear on the 1.0 RTL. The runs still fail there, through the scoreboard's address and attribute mismatches. The cause is not known.
+- The E1 sweeps rest on the 1 ns ``gpu_clk`` period and on the edge count since the start, so that the copy's arrival repeats cycle for cycle. At another period the failing cycle may not be offered.
+- ``enable_clear`` misses a copy loaded in the one ``fab_clk`` cycle between the clear and the marker write. Its second phase moves the write by one cycle to cover it.
+- ``handshake_errata`` gives one verdict for five parts, and a hang in an early part cuts off the later ones at the shared watchdog.
+- ``make sim`` (``tools/bench.tcl``) lists the design and testbench files only, and the simulator stops on the clock gate cell and the SRAM model that the sign-off command adds by itself. The runs of this chapter were made with those two added by hand.
+- ``STATUS``, ``TILE_COUNT`` and ``ERROR`` are read only while traffic is quiet, and during a long ``gpu_rst_n`` by ``status_gpu_reset``. An ``err_clear`` racing a new error is not tested.
 - Nothing checks that no transfer is taken before the first copy after ``gpu_rst_n``.
 - The fabric reset sweep writes the same configuration back, so only a mix of old and reset values would be caught.
 - Latency is checked with nothing else running, and the ports' rule of two free entries in every queue is not checked directly.

@@ -17,6 +17,25 @@ dione_rop,setup_slack_ns,0.034749
 dione_rop,synth_cells,24724
 dione_rop,timed_endpoints,44838
 dione_rop,wire_length_um,557752
+dione_rop-eco1,bench_drain_cycles,1049
+dione_rop-eco1,bench_encode_cycles,128
+dione_rop-eco1,bench_fragments_per_kcycle,1989
+dione_rop-eco1,bench_latency_cycles,10
+dione_rop-eco1,bench_reports_waiting_max,4
+dione_rop-eco1,bench_slice_quads_per_kcycle,969
+dione_rop-eco1,cell_area_um2,6356.71
+dione_rop-eco1,core_area_um2,242726
+dione_rop-eco1,die_area_um2,244898
+dione_rop-eco1,excepted_endpoints,640
+dione_rop-eco1,exceptions,5
+dione_rop-eco1,hold_slack_ns,0.009314
+dione_rop-eco1,max_delays_ns,1
+dione_rop-eco1,period_ns,1
+dione_rop-eco1,power_mw,205.984
+dione_rop-eco1,setup_slack_ns,0.034749
+dione_rop-eco1,synth_cells,24796
+dione_rop-eco1,timed_endpoints,44838
+dione_rop-eco1,wire_length_um,557831
 rop_slice,bench_drain_cycles,1049
 rop_slice,bench_encode_cycles,128
 rop_slice,bench_fragments_per_kcycle,1989
