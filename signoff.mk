@@ -4,7 +4,7 @@
 # routed layouts of both releases. It runs outside CI and takes about two hours.
 SIGNOFF_JOBS ?= 4
 SIGNOFF_OUT := $(BUILD)/signoff
-SIGNOFF_LEVELS := rop_slice dione_rop $(ECO_NAME)
+SIGNOFF_LEVELS = rop_slice dione_rop $(ECO_NAME)
 
 # The run stands for a commit, so tracked files must be as committed.
 signoff-checkout:

@@ -12,6 +12,7 @@ Resets
 - ``fab_rst_n`` must reset the AHB-Lite interconnect port of the slave.
 - After ``fab_rst_n`` alone, software must write the configuration again and set ``CTRL.enable`` before new tiles start. The tile in progress completes.
 - After ``gpu_rst_n`` alone, the tiles in flight are lost and must be rendered again. The registers keep their values and the block starts taking descriptors as soon as the copy has reached the ``gpu_clk`` side.
+- While ``gpu_rst_n`` is low, ``STATUS``, ``TILE_COUNT`` and ``ERROR`` keep the last values copied before it, ``busy`` included. Software that must know that the ``gpu_clk`` side was reset reads ``TILE_COUNT`` back at 0 after the release (erratum E3 of release 1.0).
 
 Software
 --------
@@ -20,6 +21,7 @@ Software
 - A register write reaches the ``gpu_clk`` side within 64 ``fab_clk`` cycles. A descriptor sent before that may start its tile with the old values, so software writes the configuration, waits for ``STATUS.synced`` and the copy time, and then releases the binner.
 - The block keeps the acceptance order between the two fragment ports where they write the same pixel, but the shader cores must not rely on it.
 - ``ERROR`` holds the first failed write response since it was last cleared. The tile is still reported done.
+- The binner must have room for eight waiting done reports, one for each tile that the block holds. The block takes no descriptor while two or more reports wait, but the tiles already in flight still finish (erratum E2 of release 1.0).
 
 Clocks
 ------

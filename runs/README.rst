@@ -176,3 +176,13 @@ One row per run that reached a stage worth recording. Slack is at the slow corne
      - not read
      - 0
      - 6,357
+   * - `ECO 1 <eco1.rst>`_ whole run
+     - d191193 (be01b76 with ``eco/rtl.patch``)
+     - dione_rop-eco1
+     - ECO on the routed 1.0 top, GDS, whole sign-off: all passed but levels, which had no run of the slice on its GDS in that build folder
+     - +34.7
+     - 0
+     - +9.3
+     - not read
+     - 0
+     - 6,357

@@ -1,5 +1,8 @@
+Releases
+========
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 is the layout of 4ec56f0, with the RTL of be01b76. It was built once by ``make signoff`` from a fresh clone of main with an empty build folder and an empty home (``runs/top_closure.rst``), and the sign-off command then judged both levels again with the release bars, in the same clone and on the same build, one level after the other, from 08:18 to 09:00 UTC:
 
@@ -9,7 +12,7 @@ Release 1.0 is the layout of 4ec56f0, with the RTL of be01b76. It was built once
    signoff run signoff/dione_rop.toml --release -j 8 --out build/signoff/release/dione_rop
 
 Verdicts
---------
+~~~~~~~~
 
 .. code-block:: text
 
@@ -25,7 +28,7 @@ Verdicts
 Each report (``report.json``) of the release runs holds ``"release": true``. Nothing stands in a pending list.
 
 Figures
--------
+~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -58,12 +61,12 @@ Figures
 Slice paths into and out of the SRAMs rest on the SRAM's typical view with a 10% derate, so their slack is an estimate.
 
 Hand-off views
---------------
+~~~~~~~~~~~~~~
 
 ``make handoff`` was run in the same clone while the top's release run went on, in about 90 s, and wrote the views of both levels into ``build/handoff`` (``doc/integration.rst``). Each hand-off SDC was read back in a fresh OpenSTA session without a warning, the top's timing models were written at SS, TT and FF, and the rules reports of both levels passed on the hand-off databases. The views are not committed. They are rebuilt from the committed files by ``make signoff handoff``.
 
 Not run
--------
+~~~~~~~
 
 - The sign-off DRC judged a sample of the windows of each level (36 of the slice's 80, 497 of the top's 2,484). No run has covered every window.
 - The kit has no antenna rules, and the sign-off command's LVS traces metal and vias to the cells' pins without extracting devices.
