@@ -89,3 +89,48 @@ Sign-off
 --------
 
 The ECO's configuration (``signoff/dione_rop-eco1.toml``) includes the locked limits and the settings of the top, holds ports, pins, pin order, outline, placement and clock tree frozen against the routed 1.0 DEF with ``_41092_`` excepted, and sets goals of at most 4 cells added, 1 removed and 12 nets routed again. ``files.synth`` is the resynthesized patched RTL, against which the equivalence check proves the layout.
+
+Figures before and after, from the sign-off runs of ``dione_rop`` (1.0) and ``dione_rop-eco1`` in ECO_RUN_PLACE. Slack in ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.0
+     - 1.1
+   * - setup, func, SS / TT / FF
+     - ECO_BEFORE_SETUP_FUNC
+     - ECO_AFTER_SETUP_FUNC
+   * - setup, shift, SS / TT / FF
+     - ECO_BEFORE_SETUP_SHIFT
+     - ECO_AFTER_SETUP_SHIFT
+   * - hold, func, SS / TT / FF
+     - ECO_BEFORE_HOLD_FUNC
+     - ECO_AFTER_HOLD_FUNC
+   * - hold, shift, SS / TT / FF
+     - ECO_BEFORE_HOLD_SHIFT
+     - ECO_AFTER_HOLD_SHIFT
+   * - static IR drop, VDD / VSS
+     - ECO_BEFORE_IR
+     - ECO_AFTER_IR
+   * - power
+     - ECO_BEFORE_POWER
+     - ECO_AFTER_POWER
+   * - DRC markers in judged rules, sampled windows
+     - ECO_BEFORE_DRC
+     - ECO_AFTER_DRC
+   * - cells added, removed, resized, moved
+     -
+     - 4, 1, 0, 0
+   * - nets routed again
+     -
+     - 12
+
+The project's own checks on the ECO layout (``make eco-checks eco-final-rules``) gave the figures of 1.0: flat setup +19.9 ps and hold +12.1 ps, skew 84.7 ps at SS and 73.2 ps at FF with insertion up to 526 ps, SLVT within its limit, scan shift through every chain of both levels, the four-state reset check on the patched RTL, and the rules report with no metal on reserved tracks or outside the L.
+
+Not checked
+-----------
+
+- The sign-off DRC judged its default sample of 497 windows on the ECO layout. The three windows that hold the four new cells, (9,6), (9,7) and (7,2) on the top's grid of about 9.9 um, were not among them, so the new cells and the rerouted wires near them have been judged only by the router's own check. Two more draws were started and stopped for time.
+- The new wires of the twelve nets routed again were not compared with their old ones.
+- The E1 parts of ``handshake_errata`` fail on the 1.0 RTL in Verilator through the scoreboard, not through their own monitor line (``doc/verification.rst``).

@@ -65,10 +65,91 @@ Hand-off views
 
 ``make handoff`` was run in the same clone while the top's release run went on, in about 90 s, and wrote the views of both levels into ``build/handoff`` (``doc/integration.rst``). Each hand-off SDC was read back in a fresh OpenSTA session without a warning, the top's timing models were written at SS, TT and FF, and the rules reports of both levels passed on the hand-off databases. The views are not committed. They are rebuilt from the committed files by ``make signoff handoff``.
 
+DRC coverage
+~~~~~~~~~~~~
+
+The sign-off DRC judges a sample of each level's 10 um windows in a run, and ``--seed`` draws another. On the release layouts (the build of a clean checkout of 4ec56f0) the drc check was run again with further seeds, each with its own ``--out`` (``signoff run signoff/NAME.toml --only drc --seed N -j 2``), three side by side. Every run passed with no marker in a judged rule. The report gives only the number of windows, so ``scripts/drc_coverage.py`` places each run's clips (``drc/windowK.gds``) on the die's window grid and counts the windows judged over all runs. A clip that holds only the nearest tap cell lies in the notch, outside the L, and is not counted, nor is one that fits several windows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - runs (seeds)
+     - windows judged, distinct
+     - share of all windows
+     - share of the windows over the outline
+   * - rop_slice
+     - 9 (default, 1 to 8)
+     - 58 of 80
+     - 72.5%
+     - 72.5%
+   * - dione_rop
+     - 6 (default, 1 to 5)
+     - 705 of 2,484
+     - 28.4%
+     - 705 of 1,014, 69.5%
+
+No run found a marker. 22 windows of the slice and 309 windows of the top over its outline have not been judged by any run, and the stock rules, which stock blocks break too, are counted by the command and not judged anywhere.
+
 Not run
 ~~~~~~~
 
-- The sign-off DRC judged a sample of the windows of each level (36 of the slice's 80, 497 of the top's 2,484). No run has covered every window.
+- The sign-off DRC judges a sample of the windows of each level, and the runs above cover 72.5% of the slice's windows and 69.5% of the top's windows over its outline. No run has covered every window.
 - The kit has no antenna rules, and the sign-off command's LVS traces metal and vias to the cells' pins without extracting devices.
 - No fault is planted in a copy of the project (``[[fault]]``), so the faults check had nothing to judge.
 - The 76 router markers on the notch pins stay, as ``runs/top_closure.rst`` records.
+
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0 with ECO 1 on its routed top (``runs/eco1.rst``). The slice is that of 1.0. It was built once by ``make signoff`` from a fresh clone of main at RELEASE_COMMIT with an empty build folder and an empty home, which rebuilt release 1.0 from its sources, made the ECO on its routed top, judged the three configurations and ran the project's own checks on the layouts of both releases:
+
+.. code-block:: text
+
+RELEASE_VERDICTS
+
+Figures
+~~~~~~~
+
+The ECO leaves every figure of the top as it was in 1.0, because it adds four gates on one path of the tile sequencer and routes twelve nets again. Setup and hold slack are those of 1.0 at every corner and mode, which shows that none of the worst paths runs through the change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.0 (dione_rop)
+     - 1.1 (dione_rop-eco1)
+   * - setup slack, func, SS, TT, FF
+     - +34.7, +167.0, +229.5 ps
+     - +34.7, +167.0, +229.5 ps
+   * - hold slack, func and shift, SS, TT, FF
+     - +20.1, +13.3, +9.3 ps
+     - +20.1, +13.3, +9.3 ps
+   * - static IR drop
+     - 1.47% VDD, 1.50% VSS
+     - 1.47% VDD, 1.50% VSS
+   * - power
+     - 206.0 mW
+     - 206.0 mW
+   * - DRC, on the sampled windows
+     - 0
+     - 0
+   * - cells added, removed, nets routed again
+     -
+     - 4, 1, 12
+   * - cells in synthesis
+     - 24,724
+     - 24,796
+   * - mutants caught, coverage
+     - 93.3% and 100%
+     - 93.3% and 100%
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+``make eco-handoff`` writes the views of release 1.1 into ``build/handoff-1.1``: the ECO top's GDS, DEF, database, netlists, parasitics, SDC of both modes and timing models at SS, TT and FF, beside the slice's views of 1.0. Both SDC readbacks of each level printed no warning, and the rules reports passed. The views are not committed.
+
+Not run
+~~~~~~~
+
+RELEASE_NOT_RUN
