@@ -90,7 +90,7 @@ Sign-off
 
 The ECO's configuration (``signoff/dione_rop-eco1.toml``) includes the locked limits and the settings of the top, holds ports, pins, pin order, outline, placement and clock tree frozen against the routed 1.0 DEF with ``_41092_`` excepted, and sets goals of at most 4 cells added, 1 removed and 12 nets routed again. ``files.synth`` is the resynthesized patched RTL, against which the equivalence check proves the layout.
 
-Figures before and after, from the sign-off runs of ``dione_rop`` (1.0) and ``dione_rop-eco1`` in ECO_RUN_PLACE. Slack in ps.
+Figures before and after, from the sign-off runs of ``dione_rop`` (1.0) and ``dione_rop-eco1`` in the working build folder (the ECO's whole run of d191193 and, for power and IR drop, its run of 5822401 after the slice's own run on the same GDS) and in the clean checkout of 69f019e for 1.0. Slack in ps.
 
 .. list-table::
    :header-rows: 1
@@ -99,26 +99,26 @@ Figures before and after, from the sign-off runs of ``dione_rop`` (1.0) and ``di
      - 1.0
      - 1.1
    * - setup, func, SS / TT / FF
-     - ECO_BEFORE_SETUP_FUNC
-     - ECO_AFTER_SETUP_FUNC
+     - +34.7 / +167.0 / +229.5
+     - +34.7 / +167.0 / +229.5
    * - setup, shift, SS / TT / FF
-     - ECO_BEFORE_SETUP_SHIFT
-     - ECO_AFTER_SETUP_SHIFT
+     - +781.3 / +859.2 / +899.2
+     - +781.3 / +859.2 / +899.2
    * - hold, func, SS / TT / FF
-     - ECO_BEFORE_HOLD_FUNC
-     - ECO_AFTER_HOLD_FUNC
+     - +20.1 / +13.3 / +9.3
+     - +20.1 / +13.3 / +9.3
    * - hold, shift, SS / TT / FF
-     - ECO_BEFORE_HOLD_SHIFT
-     - ECO_AFTER_HOLD_SHIFT
+     - +20.1 / +13.3 / +9.3
+     - +20.1 / +13.3 / +9.3
    * - static IR drop, VDD / VSS
-     - ECO_BEFORE_IR
-     - ECO_AFTER_IR
+     - 1.47% / 1.50%
+     - 1.47% / 1.50%
    * - power
-     - ECO_BEFORE_POWER
-     - ECO_AFTER_POWER
+     - 206.0 mW
+     - 206.0 mW
    * - DRC markers in judged rules, sampled windows
-     - ECO_BEFORE_DRC
-     - ECO_AFTER_DRC
+     - 0 (497 windows)
+     - 0 (497 windows)
    * - cells added, removed, resized, moved
      -
      - 4, 1, 0, 0

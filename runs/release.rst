@@ -102,11 +102,13 @@ Not run
 Release 1.1
 -----------
 
-Release 1.1 is release 1.0 with ECO 1 on its routed top (``runs/eco1.rst``). The slice is that of 1.0. It was built once by ``make signoff`` from a fresh clone of main at RELEASE_COMMIT with an empty build folder and an empty home, which rebuilt release 1.0 from its sources, made the ECO on its routed top, judged the three configurations and ran the project's own checks on the layouts of both releases:
+Release 1.1 is release 1.0 with ECO 1 on its routed top (``runs/eco1.rst``). The slice is that of 1.0. It was built once by ``make signoff`` from a fresh clone of main at 69f019e with an empty build folder and an empty home, which rebuilt release 1.0 from its sources, made the ECO on its routed top, judged the three configurations and ran the project's own checks on the layouts of both releases:
 
 .. code-block:: text
 
-RELEASE_VERDICTS
+   make signoff SIGNOFF_JOBS=8 (from 14:01 UTC), the ECO's run and the checks still going at this commit
+   SIGNOFF PASS rop_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS dione_rop: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 Figures
 ~~~~~~~
@@ -152,4 +154,6 @@ Hand-off views
 Not run
 ~~~~~~~
 
-RELEASE_NOT_RUN
+- The release runs (``signoff run --release``) of ``dione_rop-eco1`` and ``rop_slice`` were not made.
+- The windows that hold the ECO's new cells were not among those judged by the ECO's DRC (``runs/eco1.rst``).
+- The ECO adds no ``[[fault]]``.
