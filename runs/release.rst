@@ -68,7 +68,7 @@ Hand-off views
 DRC coverage
 ~~~~~~~~~~~~
 
-The sign-off DRC judges a sample of each level's 10 um windows in a run, and ``--seed`` draws another. On the release layouts (the build of a clean checkout of 4ec56f0) the drc check was run again with further seeds, each with its own ``--out`` (``signoff run signoff/NAME.toml --only drc --seed N -j 2``), three side by side. Every run passed with no marker in a judged rule. The report gives only the number of windows, so ``scripts/drc_coverage.py`` places each run's clips (``drc/windowK.gds``) on the die's window grid and counts the windows judged over all runs. A clip that holds only the nearest tap cell lies in the notch, outside the L, and is not counted, nor is one that fits several windows.
+The sign-off DRC judges a sample of each level's 10 um windows in a run, and ``--seed`` draws another. On the release layouts (the build of a clean checkout of 4ec56f0) the drc check was run again with further seeds, each with its own ``--out`` (``signoff run signoff/NAME.toml --only drc --seed N -j 2``), three side by side. Every run passed with no marker in a judged rule. The report gives only the number of windows, so ``scripts/drc_coverage.py`` places each run's clips (``drc/windowK.gds``) on the die's window grid and counts the windows judged over all runs. A clip that holds only the nearest tap cell lies in the notch, outside the L, and is not counted, nor is one that fits several windows. The script exits 1 without counts on a run whose drc folder holds no clips (a copy of seed 1's report without its folder: ``no window list``). The draw favours windows that hold much signal wire, so later seeds add few windows. The slice's unjudged windows are mostly those over the four bank macros.
 
 .. list-table::
    :header-rows: 1
