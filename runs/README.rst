@@ -186,3 +186,13 @@ One row per run that reached a stage worth recording. Slack is at the slow corne
      - not read
      - 0
      - 6,357
+   * - `release 1.1 <release.rst>`_ make signoff
+     - 69f019e (be01b76 with ``eco/rtl.patch``)
+     - dione_rop-eco1
+     - ECO on the rebuilt 1.0 top, GDS, whole sign-off passed, from a clean checkout
+     - +34.7
+     - 0
+     - +9.3
+     - not read
+     - 0
+     - 6,357

@@ -90,7 +90,7 @@ Sign-off
 
 The ECO's configuration (``signoff/dione_rop-eco1.toml``) includes the locked limits and the settings of the top, holds ports, pins, pin order, outline, placement and clock tree frozen against the routed 1.0 DEF with ``_41092_`` excepted, and sets goals of at most 4 cells added, 1 removed and 12 nets routed again. ``files.synth`` is the resynthesized patched RTL, against which the equivalence check proves the layout.
 
-Figures before and after, from the sign-off runs of ``dione_rop`` (1.0) and ``dione_rop-eco1`` in the working build folder (the ECO's whole run of d191193 and, for power and IR drop, its run of 5822401 after the slice's own run on the same GDS) and in the clean checkout of 69f019e for 1.0. Slack in ps.
+Figures before and after, from the sign-off runs of ``dione_rop`` (1.0) and ``dione_rop-eco1`` (1.1) in ``make signoff`` from a clean checkout of 69f019e, where both passed. Slack in ps.
 
 .. list-table::
    :header-rows: 1

@@ -106,14 +106,20 @@ Release 1.1 is release 1.0 with ECO 1 on its routed top (``runs/eco1.rst``). The
 
 .. code-block:: text
 
-   make signoff SIGNOFF_JOBS=8 (from 14:01 UTC), the ECO's run and the checks still going at this commit
+   make signoff SIGNOFF_JOBS=8 (14:01 to 15:43 UTC, 101 min 25 s)
    SIGNOFF PASS rop_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
    SIGNOFF PASS dione_rop: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS dione_rop-eco1: 31 passed; not applicable: antenna, rebuilt, faults
+   signoff: passed rop_slice dione_rop dione_rop-eco1 checks, not signed off nothing
+
+The ECO's run judged frozen (7 of 7, the one change allowed), goals (cells added 4, removed 1, nets routed again 12), levels (the slice's run of the same build on its GDS) and record (21 of 21 figures within 2% of ``runs/signoff.csv``). The build of both levels and the ECO took about 10 minutes, the slice's run 10, the top's 35 and the ECO's 41, with other runs on the machine for most of that time.
+
+The release run of ``dione_rop-eco1`` (``signoff run --release``) was started in the same clone after it and had not ended at this commit. The slice's release run of 1.1 was not made.
 
 Figures
 ~~~~~~~
 
-The ECO leaves every figure of the top as it was in 1.0, because it adds four gates on one path of the tile sequencer and routes twelve nets again. Setup and hold slack are those of 1.0 at every corner and mode, which shows that none of the worst paths runs through the change.
+Figures of that run. The ECO leaves every figure of the top as it was in 1.0, because it adds four gates on one path of the tile sequencer and routes twelve nets again. Setup and hold slack are those of 1.0 at every corner and mode, which shows that none of the worst paths runs through the change.
 
 .. list-table::
    :header-rows: 1
