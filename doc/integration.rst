@@ -329,3 +329,5 @@ Views as run
 ------------
 
 ``make handoff`` was run on the slice layout of dbe831f and on the top layout of e4ec406, in 82 s. Both readbacks of each level printed no warning (``rop_slice``: 1 clock, 68 inputs, 80 outputs; ``dione_rop``: 2 clocks, 231 inputs, 267 outputs), the top's models were written at all three corners, and the rules reports passed at both levels. ``make handoff-cases`` failed each broken file with its expected message, and ``make handoff-compare`` gave the table above.
+
+Release 1.1 has its own views in ``build/handoff-1.1`` (``make eco-handoff``): the top of the ECO beside the slice of 1.0. In the clean checkout of 69f019e that ran ``make signoff``, ``make handoff eco-handoff`` wrote the views of both releases in 2 min 49 s. Every readback printed no warning, with the port counts above, the top's models of 1.1 were written at all three corners (500 pins each), and the rules reports passed. The binner of a chip with release 1.1 must also allow for the corrected statements of the Interface chapter (Binner handshake): up to eight waiting done reports, and a descriptor refused for one cycle after each configuration copy.

@@ -155,7 +155,7 @@ Figures of that run. The ECO leaves every figure of the top as it was in 1.0, be
 Hand-off views
 ~~~~~~~~~~~~~~
 
-``make eco-handoff`` writes the views of release 1.1 into ``build/handoff-1.1``: the ECO top's GDS, DEF, database, netlists, parasitics, SDC of both modes and timing models at SS, TT and FF, beside the slice's views of 1.0. Both SDC readbacks of each level printed no warning, and the rules reports passed. The views are not committed.
+``make eco-handoff`` writes the views of release 1.1 into ``build/handoff-1.1``: the ECO top's GDS, DEF, database, netlists, parasitics, SDC of both modes and timing models at SS, TT and FF, beside the slice's views of 1.0. In the same clone, after ``make signoff``, ``make handoff eco-handoff`` wrote the views of both releases in 2 min 49 s. Both SDC readbacks of each level printed no warning, the top's models of 1.1 were written at all three corners, and the rules reports passed. The views are not committed.
 
 Not run
 ~~~~~~~
