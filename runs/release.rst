@@ -114,7 +114,16 @@ Release 1.1 is release 1.0 with ECO 1 on its routed top (``runs/eco1.rst``). The
 
 The ECO's run judged frozen (7 of 7, the one change allowed), goals (cells added 4, removed 1, nets routed again 12), levels (the slice's run of the same build on its GDS) and record (21 of 21 figures within 2% of ``runs/signoff.csv``). The build of both levels and the ECO took about 10 minutes, the slice's run 10, the top's 35 and the ECO's 41, with other runs on the machine for most of that time.
 
-The release run of ``dione_rop-eco1`` (``signoff run --release``) was started in the same clone after it and had not ended at this commit. The slice's release run of 1.1 was not made.
+The sign-off command then judged the ECO and the slice again with the release bars, in the same clone and on the same build, and each report holds ``"release": true``:
+
+.. code-block:: text
+
+   signoff run signoff/dione_rop-eco1.toml --release -j 14 --out build/signoff/release/dione_rop-eco1
+   SIGNOFF PASS dione_rop-eco1: 31 passed; not applicable: antenna, rebuilt, faults   (1373 s)
+   signoff run signoff/rop_slice.toml --release -j 14 --out build/signoff/release/rop_slice
+   SIGNOFF PASS rop_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults   (about 6 min)
+
+Both release runs were made one after the other, from 15:46 to 16:17 UTC, after the hand-off views had been written.
 
 Figures
 ~~~~~~~
@@ -160,6 +169,5 @@ Hand-off views
 Not run
 ~~~~~~~
 
-- The release runs (``signoff run --release``) of ``dione_rop-eco1`` and ``rop_slice`` were not made.
 - The windows that hold the ECO's new cells were not among those judged by the ECO's DRC (``runs/eco1.rst``).
 - The ECO adds no ``[[fault]]``.
