@@ -73,9 +73,27 @@ EQUIV_NETLIST_dione_rop ?= $(BUILD)/synth/dione_rop/dione_rop.v
 $(eval $(call equiv_level,rop_slice,$(EQUIV_NETLIST_rop_slice),gpu_clk,,gpu_rst_n))
 $(eval $(call equiv_level,dione_rop,$(EQUIV_NETLIST_dione_rop),gpu_clk fab_clk,rop_slice,gpu_rst_n fab_rst_n))
 
-# every run of the top's testbench on the RTL
+# every run of a design's testbench on the RTL, with the macro models that its sign-off
+# configuration names and the kit's cell models for the cells that the RTL instantiates
+SIM_DESIGN ?= designs/dione_rop.json
+SIM_CONFIG ?= signoff/$(basename $(notdir $(SIM_DESIGN))).toml
+SIM_OUT ?= $(BUILD)/sim/$(basename $(notdir $(SIM_DESIGN)))
+SIM_CELL_MODELS = $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v)
+SIM_THREADS ?= 4
+SIM_TIMEOUT ?= 120
+
+# model files of every [[macro]] in a sign-off configuration and the files that it includes
+macro_models = $(shell python3 -c 'import sys, tomllib; read = lambda path: tomllib.load(open(path, "rb")); \
+    top = read(sys.argv[1]); included = top.get("include", []); \
+    tables = [top] + [read(path) for path in ([included] if isinstance(included, str) else included)]; \
+    print(" ".join(dict.fromkeys(model for table in tables for macro in table.get("macro", []) for model in macro.get("model", []))))' $(1))
+
 sim:
-	TMPDIR=/tmp tclsh tools/bench.tcl designs/dione_rop.json 1 $(BUILD)/sim
+	@test -f $(SIM_CONFIG) || { echo "no sign-off configuration $(SIM_CONFIG)"; exit 1; }
+	@test -n "$(SIM_CELL_MODELS)" || { echo "no cell models in $(PLATFORM_DIR)/verilog/stdcell"; exit 1; }
+	$(if $(filter $(ECO_DESIGN),$(SIM_DESIGN)),$(MAKE) --no-print-directory eco-sources)
+	TMPDIR=/tmp tclsh tools/bench.tcl $(SIM_DESIGN) $(SIM_OUT) $(SIM_THREADS) $(SIM_TIMEOUT) \
+	    "$(call macro_models,$(SIM_CONFIG))" "$(SIM_CELL_MODELS)"
 
 .PHONY: synth-slice synth-top equiv-rop_slice equiv-dione_rop sim
 
