@@ -2,6 +2,13 @@ include = ["signoff/dione_rop.limits.toml", "signoff/dione_rop.common.toml", "si
 name = "dione_rop-eco1"
 design = "eco/dione_rop-eco1.json"
 
+# the slice, a hardened partition, from its hand-off views
+[[macro]]
+name = "rop_slice"
+lef = "build/layout/views/rop_slice/rop_slice.lef"
+gds = "build/layout/views/rop_slice/rop_slice.gds"
+lib = { slow = "build/layout/views/rop_slice/rop_slice_slow.lib", typical = "build/layout/views/rop_slice/rop_slice_typ.lib", fast = "build/layout/views/rop_slice/rop_slice_fast.lib" }
+
 # the ECO of release 1.1 on the routed 1.0 top, from make eco-views
 [files]
 synth = "build/synth/dione_rop-eco1/dione_rop.v"

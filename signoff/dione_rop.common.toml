@@ -5,13 +5,6 @@ patience = 2
 name = "fakeram7_256x32"
 model = ["tb/model/bank_probe_pkg.sv", "tb/model/fakeram7_256x32.sv"]
 
-# the slice, a hardened partition, from its hand-off views
-[[macro]]
-name = "rop_slice"
-lef = "build/layout/views/rop_slice/rop_slice.lef"
-gds = "build/layout/views/rop_slice/rop_slice.gds"
-lib = { slow = "build/layout/views/rop_slice/rop_slice_slow.lib", typical = "build/layout/views/rop_slice/rop_slice_typ.lib", fast = "build/layout/views/rop_slice/rop_slice_fast.lib" }
-
 # modes
 [[mode]]
 name = "func"
