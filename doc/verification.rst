@@ -110,7 +110,7 @@ Known weaknesses
 - The E1 sweeps rest on the 1 ns ``gpu_clk`` period and on the edge count since the start, so that the copy's arrival repeats cycle for cycle. At another period the failing cycle may not be offered.
 - ``enable_clear`` misses a copy loaded in the one ``fab_clk`` cycle between the clear and the marker write. Its second phase moves the write by one cycle to cover it.
 - ``handshake_errata`` gives one verdict for five parts, and a hang in an early part cuts off the later ones at the shared watchdog.
-- ``make sim`` (``tools/bench.tcl``) lists the design and testbench files only, and the simulator stops on the clock gate cell and the SRAM model that the sign-off command adds by itself. The runs of this chapter were made with those two added by hand.
+- ``make sim`` (``tools/bench.tcl``) runs every testbench run in the simulator with the run list and plusargs of the sign-off bench check and the same design and testbench files, with the SRAM model that the sign-off configuration names under ``[[macro]]`` and the kit's cell model of the clock gate, read from the installed platform. ``make sim SIM_DESIGN=eco/dione_rop-eco1.json`` does the same for the 1.1 testbench on the patched copy. In a clean checkout of e251221 on 2026-12-25, the 11 runs of 1.0 passed in 9 s and the 12 runs of 1.1 in 12 s. The workload's figures differ slightly from those of the sign-off run in Verilator (1990 against 1989 fragments per 1000 cycles, and 1018 against 1008 for the 2x2 tile behind a raw tile).
 - ``STATUS``, ``TILE_COUNT`` and ``ERROR`` are read only while traffic is quiet, and during a long ``gpu_rst_n`` by ``status_gpu_reset``. An ``err_clear`` racing a new error is not tested.
 - Nothing checks that no transfer is taken before the first copy after ``gpu_rst_n``.
 - The fabric reset sweep writes the same configuration back, so only a mix of old and reset values would be caught.
