@@ -27,6 +27,8 @@ include flow/pictures.mk
 include flow/handoff.mk
 include eco/eco.mk
 include scripts/bumps.mk
+include eco/eco2.mk
+include scripts/spares.mk
 
 FORCE:
 

@@ -134,7 +134,7 @@ The chip must feed at least these bumps. The block's own drop budget of 3%, shar
 Hand-off views
 --------------
 
-``make handoff`` writes the views of both levels from their routed layouts into ``build/handoff/rop_slice`` and ``build/handoff/dione_rop``. ``HANDOFF_OUT`` names another folder, and ``HANDOFF_SLICE_RESULTS``, ``HANDOFF_SLICE_VIEWS`` and ``HANDOFF_TOP_RESULTS`` name other layouts. From an empty folder it takes about 1.5 minutes with four threads.
+``make handoff`` writes the views of every release: those of 1.0 into ``build/handoff/rop_slice`` and ``build/handoff/dione_rop``, those of 1.1 into ``build/handoff-1.1`` (``make eco-handoff``) and those of 1.2 into ``build/handoff-1.2`` (``make eco2-handoff``). ``make handoff-views`` writes one release's views, by default those of 1.0. ``HANDOFF_OUT`` names another folder, and ``HANDOFF_SLICE_RESULTS``, ``HANDOFF_SLICE_VIEWS`` and ``HANDOFF_TOP_RESULTS`` name other layouts. One release takes about 1.5 minutes from an empty folder with four threads.
 
 .. list-table::
    :header-rows: 1
@@ -324,6 +324,25 @@ Timing model caveats
 - The models are written with the constraints' derates in force (5% on cells and nets, 10% on the SRAM). A session that derates them again counts the derate twice on their delay arcs.
 - The SRAM has a typical view only, and its derate of 10% stands for its slow and fast corners. Paths inside the slice through the SRAMs, which the models do not show, rest on that estimate.
 - The models cover ``func`` only. Shift timing at chip level needs the netlist, the parasitics and ``<level>.shift.sdc``.
+
+Spare cells
+-----------
+
+Release 1.2 carries 13 groups of spare cells in each slice and 36 at the top, each of 14 cells (specification, Spare cells). ``rop_slice.spares.txt`` and ``dione_rop.spares.txt`` in ``build/handoff-1.2`` list every spare with its group, kind, cell and the lower-left corner of its place in the level's coordinates. A slice's spares appear at the top under the slice's instance, at that copy's offset.
+
+Every spare input is on its group's tie net (``spare_gNN_one`` or ``spare_gNN_zero``), every spare output is open, and the spare flip-flops have their data, scan input, scan enable and clock on the tie-low net. The tie nets run on M2 and M3 only, within the group.
+
+A metal-only change uses a spare in this way:
+
+#. The spare's inputs are taken off the tie nets and connected to the signals of the fix, and its output is connected to the pin that it must drive.
+#. A tie net that then connects no input is removed, and a tie cell left with no load stays in place with its output open.
+#. No cell is placed, moved or removed, so the base layers, the fill and the taps stay as they are, and only metal and vias change.
+
+What such a change must still show:
+
+- Timing of every reconnected path at every corner, with its new wires extracted. The logic spares are LVT in the slice and SLVT at the top, at the drives of the cells on each level's critical paths, but a spare can lie up to 20 um (slice) or 30 um (top) from the logic that it joins.
+- For a spare flip-flop, its clock connection and the hold and skew that follow from it. The spare flip-flops are outside the scan chains, so a flip-flop that a change puts to use is not tested by scan unless the chain is rewired as well, and the chain lengths in the scan ports' description then change.
+- That the level's abstract, pin order and timing model are unchanged, or that the new ones are handed on. The spares of 1.2 left the slice's abstract and pin order byte for byte as in 1.0.
 
 Views as run
 ------------

@@ -296,9 +296,109 @@ Budgets
    * - IR drop
      - slice 1%, top 2%
 
+Spare cells
+-----------
+
+Both levels carry groups of spare cells, so that a later logic change can be made in the metal layers alone. Each group holds the cells that a small fix usually needs, with its own tie-high and tie-low cell. Every input of a spare is on one of the two tie nets of its group, and every output is open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - in a group
+     - slice cell
+     - top cell
+     - inputs tied
+   * - inverter
+     - 2
+     - ``INVx2`` LVT
+     - ``INVx3`` SLVT
+     - high
+   * - buffer
+     - 1
+     - ``BUFx2`` LVT
+     - ``BUFx4`` SLVT
+     - low
+   * - NAND2
+     - 1
+     - ``NAND2x1`` LVT
+     - ``NAND2x2`` SLVT
+     - low
+   * - NOR2
+     - 1
+     - ``NOR2x1`` LVT
+     - ``NOR2x2`` SLVT
+     - high
+   * - AND2
+     - 1
+     - ``AND2x2`` LVT
+     - ``AND2x4`` SLVT
+     - low
+   * - OR2
+     - 1
+     - ``OR2x2`` LVT
+     - ``OR2x4`` SLVT
+     - high
+   * - AOI22
+     - 1
+     - ``AOI22x1`` LVT
+     - ``AOI22x1`` SLVT
+     - high
+   * - OAI22
+     - 1
+     - ``OAI22x1`` LVT
+     - ``OAI22x1`` SLVT
+     - high
+   * - XOR2
+     - 1
+     - ``XOR2x1`` LVT
+     - ``XOR2x2`` SLVT
+     - high (slice), low (top)
+   * - scan flip-flop
+     - 2
+     - ``SDFHx1`` RVT
+     - ``SDFHx1`` RVT
+     - low, all four inputs
+   * - tie-high, tie-low
+     - 1 each
+     - ``TIEHIx1``, ``TIELOx1`` RVT
+     - ``TIEHIx1``, ``TIELOx1`` RVT
+     -
+
+A group has 14 cells. The flavour and drive of the logic spares follow the cells that drive the worst setup paths of each routed level at the slow corner (``make spares-paths``, 300 paths a path group). In the slice 81% of those stages are RVT, 17% LVT and 2% SLVT, nearly all at x1 and x2, so the slice's spares are the faster of the two common flavours at those drives. At the top 59% are SLVT, 33% RVT and 8% LVT, with ``AND2x4``, ``INVx2`` to ``INVx4`` and ``BUFx3`` to ``BUFx6f`` on the long paths between units, so the top's spares are SLVT and one drive larger. A spare that joins a critical path is then no slower than the cells around it. The flip-flops are RVT, as are all flip-flops of both levels, and the tie cells are RVT because they switch nothing. Each logic spare's inputs are tied to the state in which its typical-corner Liberty gives the lower leakage (``make spares-leakage``): a NAND2 leaks 378 pW with its inputs low against 975 pW high, a NOR2 1,042 pW low against 287 pW high. The flip-flops' data, scan input, scan enable and clock are tied low, so they are in no scan chain and on no clock net.
+
+The amount is between 1% and 2% of a level's placed standard cells, counting neither taps, fillers and decaps nor the spares themselves. The places follow from a reach: every register and logic gate of synthesis, wherever layout put it, must have a spare of every kind within 20 um in the slice and 30 um at the top. The distance is Manhattan, between cell centres. The repair's buffers and the clock tree are not counted, because a fix reconnects logic, not buffers.
+
+Groups are placed on a lattice whose nodes lie two radii apart along rows that are one radius apart, every other row shifted by one radius, so no point is farther than the radius from a node. The radius is the reach less 2.5 um for the spread of a group's cells once legalized and less the size of the bins in which targets are counted (1 um in the slice, 2 um at the top), which gives 16.5 um in the slice and 25.5 um at the top. Nodes over no target are dropped, nodes over a macro or off the rows move to the nearest free row, and targets then left uncovered get a group of their own. Of 16 lattice offsets the one that needs the fewest groups is kept.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - groups
+     - spare cells
+     - share of placed cells
+     - reach
+   * - ``rop_slice``
+     - 13
+     - 182
+     - 1.52% of 11,948
+     - 20 um
+   * - ``dione_rop``
+     - 36
+     - 504
+     - 1.17% of 42,954
+     - 30 um
+
+In the slice the logic lies between the two SRAM columns, 54.6 um wide and 93.7 um tall. Its 13 groups stand in seven rows 16.5 um apart, which alternate between two groups (x 25.8 and 58.8 um) and one in the middle (x 42.3 um), with a group at a column's inner edge (x 12.4 or 65.0 um) where the logic reaches it. At the top each spine is 23.8 um wide, about one radius, so its groups stand at its two edges, alternately, every 25.5 um along it: 15 groups in the vertical leg and 9 in the horizontal one, whose northern edge holds logic only as far as the write packer reaches. The corner square, which holds the front end, the sequencer, the AXI master and the registers, takes 12 groups. The channels between slices are for routing only and hold no logic, so the groups of the spine serve their mouths and no group is placed in them.
+
+The groups are added to the routed databases of release 1.0 (slice) and 1.1 (top) by ``flow/spares/insert.tcl``. Around each group the fillers and decaps are taken out in a window that grows until they cover four times the group's area and four gaps can each take a scan flip-flop with its padding, because the dense spine leaves only short gaps between the cells that stay. The spares are legalized with every other cell locked and with the padding rule (one site each side of a cell with five or more signal pins). Only the tie nets are routed, on M2 and M3, and the windows are filled again.
+
 RTL freeze
 ----------
 
 The RTL is frozen at commit be01b76. Both levels were taken from it to GDS and through sign-off. A later change to the RTL needs a reason from a sign-off report, a review finding or a failing test, and is made as an ECO with its own sign-off configuration.
 
 Release 1.1 changes the top's RTL by one ECO (``eco/rtl.patch``). ``cfg_cdc`` gives the tile sequencer a signal that is high in the cycle before a configuration copy loads the ``gpu_clk`` shadows, and ``bin_tile_ready`` is low in the cycle after that edge (finding E1). The released sources stay as they are, and the patch is applied to a copy in the build folder. The slice is unchanged.
+
+Release 1.2 adds the spare cells to the routed slice of 1.0 and the routed top of 1.1. The RTL, the netlists of synthesis and every existing cell, wire and pin stay as they are.

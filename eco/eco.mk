@@ -107,6 +107,6 @@ eco-checks: eco-sources
 ECO_HANDOFF_OUT ?= $(BUILD)/handoff-1.1
 
 eco-handoff: eco-layout
-	$(MAKE) --no-print-directory handoff HANDOFF_OUT=$(ECO_HANDOFF_OUT) HANDOFF_TOP_RESULTS=$(ECO_RESULTS)
+	$(MAKE) --no-print-directory handoff-views HANDOFF_OUT=$(ECO_HANDOFF_OUT) HANDOFF_TOP_RESULTS=$(ECO_RESULTS)
 
 .PHONY: eco-handoff

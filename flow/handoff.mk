@@ -21,8 +21,10 @@ HANDOFF_FILES_dione_rop := $(addprefix $(HANDOFF_TOP)/,dione_rop.gds dione_rop.d
   dione_rop.spef dione_rop.lef dione_rop.odb $(foreach corner,$(HANDOFF_CORNERS),dione_rop_$(corner).lib) \
   $(foreach mode,$(HANDOFF_MODES),dione_rop.$(mode).sdc dione_rop.$(mode).readback.log) dione_rop.rules.txt)
 
-.PHONY: handoff handoff-slice handoff-top handoff-rules handoff-cases handoff-compare
-handoff: handoff-slice handoff-top
+.PHONY: handoff handoff-views handoff-slice handoff-top handoff-rules handoff-cases handoff-compare
+handoff: handoff-views
+
+handoff-views: handoff-slice handoff-top
 
 handoff-slice: $(HANDOFF_FILES_rop_slice)
 	@ls $(HANDOFF_SLICE)
