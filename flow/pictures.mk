@@ -14,7 +14,7 @@ LAYOUT_DB=$(abspath $(2)) LAYOUT_DEF=$(abspath $(PICTURES))/$(1).def \
   $(OPENROAD_EXE) -exit $(LAYOUT_DIR)/export_def.tcl > $(PICTURES)/$(1).log 2>&1 \
   || { tail -20 $(PICTURES)/$(1).log; exit 1; }
 QT_QPA_PLATFORM=offscreen LAYOUT_LEFS='$(LAYOUT_LEFS) $(3)' LAYOUT_DEF=$(abspath $(PICTURES))/$(1).def \
-  LAYOUT_IMAGE=$(abspath $(PICTURES))/$(1)-units.png IMAGE_SIZE=$(PICTURE_SIZE) \
+  LAYOUT_IMAGE=$(abspath $(PICTURES))/$(1)-units.png IMAGE_SIZE=$(PICTURE_SIZE) $(4) \
   $(VIEWER_EXE) -gui -exit -no_init $(LAYOUT_DIR)/units_image.tcl >> $(PICTURES)/$(1).log 2>&1 \
   || { tail -20 $(PICTURES)/$(1).log; exit 1; }
 magick $(PICTURES)/$(1)-units.png -dither None -colors $(PICTURE_COLOURS) PNG8:$(PICTURES)/$(1)-units.png
@@ -28,3 +28,11 @@ slice-units-image:
 
 top-units-image:
 	$(call units_picture,dione_rop,$(TOP_PICTURE_DB),$(abspath $(TOP_PICTURE_SLICE_LEF)))
+
+# release 1.2, with its spare cells picked out
+.PHONY: slice-spares-image top-spares-image
+slice-spares-image:
+	$(call units_picture,rop_slice-eco2,$(SLICE_ECO2_RESULTS)/6_final.odb,,LAYOUT_SPARES=1)
+
+top-spares-image:
+	$(call units_picture,dione_rop-eco2,$(TOP_ECO2_RESULTS)/6_final.odb,$(abspath $(TOP_PICTURE_SLICE_LEF)),LAYOUT_SPARES=1)

@@ -38,6 +38,12 @@ set level [dict get {
   }
 } $design]
 
+# spare-cell groups of release 1.2, alone in yellow
+if {[info exists ::env(LAYOUT_SPARES)]} {
+  dict set level units [list "spare cells" {^spare_g} 1]
+  dict set level ports {}
+}
+
 # units by name
 # Macros take no part in the vote below, because their nets say nothing of the
 # unit next to them.
@@ -206,7 +212,10 @@ set entries [list "$design, routed" white]
 foreach {unit pattern group} [dict get $level units] {
   lappend entries $unit [lindex $colours $group]
 }
-lappend entries "port nets" yellow "signal routing" "#a0a0a0" "power grid hidden" "#a0a0a0"
+if {[llength [dict get $level ports]] > 0} {
+  lappend entries "port nets" yellow
+}
+lappend entries "signal routing" "#a0a0a0" "power grid hidden" "#a0a0a0"
 foreach {text colour} $entries {
   add_label -position [list $x $y] -anchor "top left" -color $colour -size $text_size $text
   set high_x [expr {max($high_x, $x + [string length $text] * $character)}]

@@ -36,6 +36,25 @@ dione_rop-eco1,setup_slack_ns,0.034749
 dione_rop-eco1,synth_cells,24796
 dione_rop-eco1,timed_endpoints,44838
 dione_rop-eco1,wire_length_um,557831
+dione_rop-eco2,bench_drain_cycles,1049
+dione_rop-eco2,bench_encode_cycles,128
+dione_rop-eco2,bench_fragments_per_kcycle,1989
+dione_rop-eco2,bench_latency_cycles,10
+dione_rop-eco2,bench_reports_waiting_max,4
+dione_rop-eco2,bench_slice_quads_per_kcycle,969
+dione_rop-eco2,cell_area_um2,6431.24
+dione_rop-eco2,core_area_um2,242726
+dione_rop-eco2,die_area_um2,244898
+dione_rop-eco2,excepted_endpoints,640
+dione_rop-eco2,exceptions,5
+dione_rop-eco2,hold_slack_ns,0.009492
+dione_rop-eco2,max_delays_ns,1
+dione_rop-eco2,period_ns,1
+dione_rop-eco2,power_mw,206.035
+dione_rop-eco2,setup_slack_ns,0.03358
+dione_rop-eco2,synth_cells,24796
+dione_rop-eco2,timed_endpoints,44838
+dione_rop-eco2,wire_length_um,558259
 rop_slice,bench_drain_cycles,1049
 rop_slice,bench_encode_cycles,128
 rop_slice,bench_fragments_per_kcycle,1989
@@ -53,3 +72,20 @@ rop_slice,setup_slack_ns,0.014014
 rop_slice,synth_cells,9879
 rop_slice,timed_endpoints,18051
 rop_slice,wire_length_um,87510
+rop_slice-eco2,bench_drain_cycles,1049
+rop_slice-eco2,bench_encode_cycles,128
+rop_slice-eco2,bench_fragments_per_kcycle,1989
+rop_slice-eco2,bench_latency_cycles,10
+rop_slice-eco2,bench_slice_quads_per_kcycle,969
+rop_slice-eco2,cell_area_um2,2218.64
+rop_slice-eco2,core_area_um2,6899.9
+rop_slice-eco2,die_area_um2,7267.81
+rop_slice-eco2,excepted_endpoints,0
+rop_slice-eco2,exceptions,1
+rop_slice-eco2,hold_slack_ns,0.011425
+rop_slice-eco2,period_ns,1
+rop_slice-eco2,power_mw,24.6874
+rop_slice-eco2,setup_slack_ns,0.014016
+rop_slice-eco2,synth_cells,9879
+rop_slice-eco2,timed_endpoints,18051
+rop_slice-eco2,wire_length_um,87635.3
