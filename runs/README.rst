@@ -196,3 +196,33 @@ One row per run that reached a stage worth recording. Slack is at the slow corne
      - not read
      - 0
      - 6,357
+   * - `spare cells <eco2.rst>`_ whole run
+     - a1c714c (be01b76)
+     - rop_slice-eco2
+     - spares on the routed 1.0 slice, GDS, whole sign-off passed
+     - +14.0
+     - 0
+     - +11.4
+     - not read
+     - 0
+     - 2,219
+   * - `spare cells <eco2.rst>`_ whole run
+     - a1c714c (be01b76 with ``eco/rtl.patch``)
+     - dione_rop-eco2
+     - spares on the routed 1.1 top, GDS, whole sign-off passed
+     - +33.6
+     - 0
+     - +9.5
+     - not read
+     - 0
+     - 6,431
+   * - `release 1.2 <release.rst>`_ make signoff
+     - a1c714c (be01b76 with ``eco/rtl.patch``)
+     - rop_slice-eco2, dione_rop-eco2
+     - spares on the rebuilt 1.0 slice and 1.1 top, GDS, whole sign-off and release runs passed, from a clean checkout
+     - +14.0, +33.6
+     - 0
+     - +11.4, +9.5
+     - not read
+     - 0
+     - 2,219, 6,431

@@ -171,3 +171,48 @@ Not run
 
 - The windows that hold the ECO's new cells were not among those judged by the ECO's DRC (``runs/eco1.rst``).
 - The ECO adds no ``[[fault]]``.
+
+Release 1.2
+-----------
+
+Release 1.2 adds spare-cell groups to the routed slice of 1.0 and the routed top of 1.1 (``runs/eco2.rst``). It was built once by ``make signoff`` from a fresh clone of main at a1c714c with an empty build folder and an empty home. The run rebuilt release 1.0 from its sources, made ECO 1 on its routed top, added the spares to the routed slice and to the routed top of 1.1, judged the five configurations and ran the project's own checks on the layouts of every release:
+
+.. code-block:: text
+
+   make signoff SIGNOFF_JOBS=10 (18:07 to 20:04 UTC, 1 h 56 min 20 s)
+   SIGNOFF PASS rop_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS dione_rop: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS dione_rop-eco1: 31 passed; not applicable: antenna, rebuilt, faults
+   SIGNOFF PASS rop_slice-eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS dione_rop-eco2: 31 passed; not applicable: antenna, rebuilt, faults
+   signoff: passed rop_slice dione_rop dione_rop-eco1 rop_slice-eco2 dione_rop-eco2 checks, not signed off nothing
+
+The build of every layout took 6 minutes. The sign-off runs took 9 minutes (slice), 30 (top), 29 (ECO 1), 8 (slice of 1.2) and 28 (top of 1.2), and the own checks 7, with DRC draws of the 1.2 layouts beside them. Both 1.2 runs judged frozen (the spare flip-flops excepted from the clock tree comparison), goals (cells added 182 and 504, removed 0, nets routed 44 and 154) and record, and the top's run judged levels on the slice run of 1.2 in the same build. Each DEF of 1.2 equals the one of the layouts that ``runs/eco2.rst`` records byte for byte. The GDS files differ from those of earlier builds only in the date fields of their records (936 bytes of the slice's 20.7 MB).
+
+The own checks passed on the 1.2 layouts: flat setup +20.6 ps at SS and +219.5 ps at FF, hold +24.1 ps and +12.1 ps, skew 84.7 ps and 73.2 ps, the SLVT share, the floorplan figures, scan shift through every chain, the four-state reset run, and the spare check (``SPARES PASS rop_slice``, ``SPARES PASS dione_rop``). The rules reports passed on both 1.2 databases.
+
+The sign-off command then judged both 1.2 configurations again with the release bars, in the same clone and on the same build, and each report holds ``"release": true``:
+
+.. code-block:: text
+
+   signoff run signoff/dione_rop-eco2.toml --release -j 12 --out build/signoff/release-dione_rop-eco2
+   SIGNOFF PASS dione_rop-eco2: 31 passed; not applicable: antenna, rebuilt, faults   (1502 s)
+   signoff run signoff/rop_slice-eco2.toml --release -j 12 --out build/signoff/release-rop_slice-eco2
+   SIGNOFF PASS rop_slice-eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults   (380 s)
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+In the same clone, ``make handoff`` wrote the views of releases 1.0, 1.1 and 1.2 in 284 s, beside the top's release run. Every SDC readback printed no warning (``rop_slice``: 1 clock, 68 inputs, 80 outputs; ``dione_rop``: 2 clocks, 231 inputs, 267 outputs), the top's models were written at SS, TT and FF for each release (500 pins each), and the rules reports passed. ``build/handoff-1.2`` holds the 1.2 slice's views, the 1.2 top's views and ``rop_slice.spares.txt`` (182 spares) and ``dione_rop.spares.txt`` (504 spares). The views are not committed.
+
+DRC coverage of 1.2
+~~~~~~~~~~~~~~~~~~~
+
+Besides its whole run, the 1.2 slice was drawn with seeds 1 to 8 and the 1.2 top with seed 1, in the same clone (``signoff run signoff/NAME.toml --only drc --seed N``, each with its own ``--out``). ``scripts/drc_coverage.py`` over those runs counts 58 of the slice's 80 windows (72.5%, as on 1.0) and 415 of the top's 1,014 windows over its outline (40.9%), with no marker. ``runs/eco2.rst`` gives which spare groups lie in judged windows. A second draw of the top was started and is not counted here.
+
+Not run
+~~~~~~~
+
+- The DRC sample of 1.2 leaves 22 windows of the slice, among them those of one spare group, and 599 windows of the top over its outline unjudged, among them those of eight spare groups and part of a ninth.
+- The power check reads leakage at its default corner (TT). The spares' leakage at SS was not computed.
+- No ``[[fault]]`` is planted.
