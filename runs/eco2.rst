@@ -141,7 +141,7 @@ These are the recording runs (``--record``), in which the record check has no ea
 DRC coverage
 ------------
 
-The sign-off DRC judges a sample of 10 um windows. The windows of ECO 1's new cells, (9,6), (9,7) and (7,2) of the top's grid, were not among those judged in the release runs of 1.1. A further draw on the 1.1 layout (``signoff run signoff/dione_rop-eco1.toml --only drc --seed 13``) judged all three with no marker, as ``scripts/drc_coverage.py`` places its clips.
+The sign-off DRC judges a sample of 10 um windows. The windows of ECO 1's new cells, (9,6), (9,7) and (7,2) of the top's grid, were not among those judged in the release runs of 1.1. A further draw on the 1.1 layout of the working build, whose DEF equals that of the release builds (``signoff run signoff/dione_rop-eco1.toml --only drc --seed 13``, 49 minutes with four cores), judged all three with no marker, as ``scripts/drc_coverage.py`` places its clips. It judged 302 windows over the outline, 126 of them not judged by the whole run of the same build.
 
 The 1.2 layouts were drawn on in the clean checkout of the release run (``runs/release.rst``), whose GDS files the whole runs there judged. ``scripts/drc_coverage.py`` places the clips of each run on the window grid, and the spares' windows follow from the places in ``spares.txt``:
 

@@ -169,7 +169,7 @@ Hand-off views
 Not run
 ~~~~~~~
 
-- The windows that hold the ECO's new cells were not among those judged by the ECO's DRC (``runs/eco1.rst``).
+- The windows that hold the ECO's new cells were not among those judged by the ECO's DRC (``runs/eco1.rst``). A later draw on the 1.1 layout with seed 13 judged all three, with no marker (``runs/eco2.rst``).
 - The ECO adds no ``[[fault]]``.
 
 Release 1.2
