@@ -159,9 +159,9 @@ The 1.2 layouts were drawn on in the clean checkout of the release run (``runs/r
      - 17 of 19
      - 12 of 13
    * - ``dione_rop-eco2``
-     - 2 (default, 1)
-     - 415 of 1,014 (40.9%)
-     - 41 of 53
-     - 27 of 36, and one in part
+     - 3 (default, 1, 2)
+     - 512 of 1,014 (50.5%)
+     - 43 of 53
+     - 28 of 36, and two in part
 
-No run found a marker in a judged rule. Slice group 3, in the empty south-east corner of the logic, lies in windows (5,1) and (6,1), which no draw has judged, since the draw favours windows with much signal wire. At the top the groups 5, 10, 16, 17, 30, 31, 33 and 36 lie only in windows that these runs did not judge, and group 4 in part. The router's own check of the insertion ended with no marker in the slice and with only the 76 notch markers of 1.0 at the top, and every group of a level is built from the same cells by the same script.
+No run found a marker in a judged rule. Slice group 3, in the empty south-east corner of the logic, lies in windows (5,1) and (6,1), which no draw has judged, since the draw favours windows with much signal wire. At the top the groups 5, 10, 17, 30, 31 and 36 lie only in windows that these runs did not judge, and groups 4 and 33 in part. The router's own check of the insertion ended with no marker in the slice and with only the 76 notch markers of 1.0 at the top, and every group of a level is built from the same cells by the same script.

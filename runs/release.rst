@@ -208,11 +208,11 @@ In the same clone, ``make handoff`` wrote the views of releases 1.0, 1.1 and 1.2
 DRC coverage of 1.2
 ~~~~~~~~~~~~~~~~~~~
 
-Besides its whole run, the 1.2 slice was drawn with seeds 1 to 8 and the 1.2 top with seed 1, in the same clone (``signoff run signoff/NAME.toml --only drc --seed N``, each with its own ``--out``). ``scripts/drc_coverage.py`` over those runs counts 58 of the slice's 80 windows (72.5%, as on 1.0) and 415 of the top's 1,014 windows over its outline (40.9%), with no marker. ``runs/eco2.rst`` gives which spare groups lie in judged windows. A second draw of the top was started and is not counted here.
+Besides its whole run, the 1.2 slice was drawn with seeds 1 to 8 and the 1.2 top with seeds 1 and 2 (61 minutes each on three cores), in the same clone (``signoff run signoff/NAME.toml --only drc --seed N``, each with its own ``--out``). ``scripts/drc_coverage.py`` over those runs counts 58 of the slice's 80 windows (72.5%, as on 1.0) and 512 of the top's 1,014 windows over its outline (50.5%), with no marker. ``runs/eco2.rst`` gives which spare groups lie in judged windows.
 
 Not run
 ~~~~~~~
 
-- The DRC sample of 1.2 leaves 22 windows of the slice, among them those of one spare group, and 599 windows of the top over its outline unjudged, among them those of eight spare groups and part of a ninth.
+- The DRC sample of 1.2 leaves 22 windows of the slice, among them those of one spare group, and 502 windows of the top over its outline unjudged, among them those of six spare groups and part of two more.
 - The power check reads leakage at its default corner (TT). The spares' leakage at SS was not computed.
 - No ``[[fault]]`` is planted.
