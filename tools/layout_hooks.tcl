@@ -9,3 +9,16 @@ proc build_clock_tree {buffers root_buffer max_slew max_skew cluster_size} {
     -max_slew $max_slew -max_skew $max_skew \
     -sink_clustering_size $cluster_size -apply_ndr none
 }
+
+# Repair on a routed design, on extracted parasitics: hold to its margin,
+# setup where it lies under its margin. The router takes the changed nets
+# again and the extraction follows, round by round.
+proc repair_routed {hold_margin setup_margin rules} {
+  repair_routed_timing -hold_margin $hold_margin -setup_margin $setup_margin -extract_args [list -ext_model_file $rules]
+  extract_routed $rules
+}
+
+# parasitics of the routed wires, handed to the timer
+proc extract_routed {rules} {
+  extract_parasitics -for_timing -ext_model_file $rules
+}
