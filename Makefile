@@ -29,6 +29,7 @@ include eco/eco.mk
 include scripts/bumps.mk
 include eco/eco2.mk
 include scripts/spares.mk
+include scripts/hold_count.mk
 
 FORCE:
 

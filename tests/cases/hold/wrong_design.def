@@ -1,0 +1,18 @@
+# expect: FAIL the DEF is of design rop_slice, not hold_case
+VERSION 5.8 ;
+DIVIDERCHAR "/" ;
+BUSBITCHARS "[]" ;
+DESIGN rop_slice ;
+UNITS DISTANCE MICRONS 1000 ;
+DIEAREA ( 0 0 ) ( 10800 1620 ) ;
+COMPONENTS 6 ;
+    - u_in_reg DFFHQNx1_ASAP7_75t_R + PLACED ( 1080 0 ) N ;
+    - _01_ NAND2x1_ASAP7_75t_R + PLACED ( 3240 0 ) N ;
+    - rebuffer1 BUFx2_ASAP7_75t_R + SOURCE TIMING + PLACED ( 4320 270 ) FS ;
+    - hold1 BUFx2_ASAP7_75t_R + SOURCE TIMING + PLACED ( 5400 270 ) FS ;
+    - hold2 HB1xp67_ASAP7_75t_R + SOURCE TIMING
+      + PLACED ( 6480 540 ) N ;
+    - u_out.state\[0\]$_DFF_P_ DFFHQNx1_ASAP7_75t_R + PLACED ( 7560 540 ) N ;
+END COMPONENTS
+
+END DESIGN
