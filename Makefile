@@ -28,6 +28,7 @@ include flow/handoff.mk
 include eco/eco.mk
 include scripts/bumps.mk
 include eco/eco2.mk
+include flow/top_r13.mk
 include scripts/spares.mk
 include scripts/hold_count.mk
 

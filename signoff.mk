@@ -1,11 +1,12 @@
 # Sign-off of the whole block from its sources. Both levels of release 1.0 are
 # rebuilt to GDS, the ECO of release 1.1 is made on the routed top, and the
-# spares of release 1.2 are added to the routed slice and top. The sign-off
-# command judges each, and the project's own checks run on the routed layouts
-# of every release. It runs outside CI and takes about two and a half hours.
+# spares of release 1.2 are added to the routed slice and top, and the top of
+# release 1.3 is laid out again. The sign-off command judges each, and the
+# project's own checks run on the routed layouts of every release. It runs
+# outside CI and takes about two and a half hours.
 SIGNOFF_JOBS ?= 4
 SIGNOFF_OUT := $(BUILD)/signoff
-SIGNOFF_LEVELS = rop_slice dione_rop $(ECO_NAME) $(SLICE_ECO2_NAME) $(TOP_ECO2_NAME)
+SIGNOFF_LEVELS = rop_slice dione_rop $(ECO_NAME) $(SLICE_ECO2_NAME) $(TOP_ECO2_NAME) $(R13_NAME)
 
 # The run stands for a commit, so tracked files must be as committed.
 signoff-checkout:
@@ -16,7 +17,7 @@ signoff-checkout:
 # every stage of both levels is cleared, so that nothing built before is reused
 signoff-clean:
 	rm -rf $(BUILD)/synth/rop_slice $(BUILD)/synth/dione_rop $(BUILD)/synth/$(ECO_NAME) $(ECO_BUILD) \
-	  $(LAYOUT_BUILD)/inputs $(SLICE_VIEWS) $(TOP_VIEWS) $(ECO_VIEWS) $(SLICE_ECO2_VIEWS) $(TOP_ECO2_VIEWS) \
+	  $(LAYOUT_BUILD)/inputs $(SLICE_VIEWS) $(TOP_VIEWS) $(ECO_VIEWS) $(SLICE_ECO2_VIEWS) $(TOP_ECO2_VIEWS) $(R13_VIEWS) \
 	  $(foreach level,rop_slice dione_rop,$(foreach kind,results logs objects reports,$(LAYOUT_BUILD)/$(kind)/asap7/$(level)))
 
 # the slice to GDS with its hand-off views, then the top on those views, then the ECO, then the spares
@@ -28,13 +29,14 @@ signoff-build: signoff-clean
 	$(MAKE) --no-print-directory top-views top-final-rules
 	$(MAKE) --no-print-directory eco-views eco-final-rules
 	$(MAKE) --no-print-directory eco2-views eco2-final-rules
+	$(MAKE) --no-print-directory r13-views r13-final-rules
 
 # Every level is judged and the checks run even after a failure, so that one
 # run lists all that is open. SIGNOFF OPEN and PARTIAL exit 0 but are not
 # signed off, so each verdict is read from the last line of its log.
 # The checks are called through a variable, so that make -n prints that line
 # instead of running it.
-signoff_checks = $(MAKE) --no-print-directory -k checks eco-checks eco2-checks
+signoff_checks = $(MAKE) --no-print-directory -k checks eco-checks eco2-checks r13-checks
 
 signoff:
 	$(MAKE) --no-print-directory signoff-checkout

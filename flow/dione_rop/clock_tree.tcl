@@ -63,6 +63,65 @@ foreach iterm $corner_sinks {
   $iterm connect $corner
 }
 
+# Registers that capture from the input ports named in PORT_CLOCK_INPUTS
+# hang on a branch of their own beside the corner's, which is balanced to
+# reach them ahead of the port budgets' reference. Their input paths then
+# meet hold without padding. Registers behind a clock gate stay where they are.
+set ::port_registers {}
+if {[info exists ::env(PORT_CLOCK_INPUTS)] && $::env(PORT_CLOCK_INPUTS) ne ""} {
+  set captures {}
+  set seen {}
+  set nets {}
+  foreach bterm [$block getBTerms] {
+    foreach pattern $::env(PORT_CLOCK_INPUTS) {
+      if {[$bterm getIoType] eq "INPUT" && [string match $pattern [$bterm getName]]} {
+        lappend nets [$bterm getNet]
+        break
+      }
+    }
+  }
+  while {[llength $nets]} {
+    set net [lindex $nets end]
+    set nets [lrange $nets 0 end-1]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {![$iterm isInputSignal] || [$master isBlock] || [dict exists $seen [$inst getName]]} {
+        continue
+      }
+      if {[$master isSequential]} {
+        dict set captures [$inst getName] 1
+        continue
+      }
+      dict set seen [$inst getName] 1
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  set ports [clock_buffer clock_ports $trunk_master $root [expr {$root_x - $inset}] [expr {$root_y + $inset}]]
+  set gated 0
+  foreach iterm $corner_sinks {
+    set inst [$iterm getInst]
+    if {![dict exists $captures [$inst getName]]} {
+      continue
+    }
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      incr gated
+      continue
+    }
+    $iterm disconnect
+    $iterm connect $ports
+    dict set ::port_registers [$inst getName] 1
+  }
+  puts "clock balance: [dict size $::port_registers] port registers on clock_ports, $gated clock gates that capture from ports stay on clock_corner"
+  if {[dict size $::port_registers] == 0} {
+    utl::error FLW 742 "no register captures from the ports $::env(PORT_CLOCK_INPUTS)"
+  }
+}
+
 # one trunk a leg, slices in order of distance from the root
 set vertical {}
 set horizontal {}
@@ -152,14 +211,28 @@ proc branch_latencies {} {
     dict set latencies clock_tap_$slice [expr {[get_property $pin arrival_max_rise] + $::slice_insertion}]
   }
   set arrivals {}
+  set port_arrivals {}
   foreach pin [all_registers -clock gpu_clk -edge_triggered -clock_pins] {
-    if {[get_property [get_cells -of_objects $pin] ref_name] ne "rop_slice"} {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell ref_name] eq "rop_slice"} {
+      continue
+    }
+    if {[dict size $::port_registers] && [dict exists $::port_registers [[sta::sta_to_db_inst $cell] getName]]} {
+      lappend port_arrivals [get_property $pin arrival_max_rise]
+    } else {
       lappend arrivals [get_property $pin arrival_max_rise]
     }
   }
+  set all [concat $arrivals $port_arrivals]
+  set ::mean_arrival [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
   set arrivals [lsort -real $arrivals]
   dict set latencies clock_corner [expr {([lindex $arrivals 0] + [lindex $arrivals end]) / 2 + $::env(CLOCK_CORNER_LATE)}]
-  puts [format "clock balance: corner registers %.1f to %.1f ps" [lindex $arrivals 0] [lindex $arrivals end]]
+  puts [format "clock balance: corner registers %.1f to %.1f ps, mean of all %.1f ps" [lindex $arrivals 0] [lindex $arrivals end] $::mean_arrival]
+  if {[llength $port_arrivals]} {
+    set port_arrivals [lsort -real $port_arrivals]
+    dict set latencies clock_ports [expr {([lindex $port_arrivals 0] + [lindex $port_arrivals end]) / 2}]
+    puts [format "clock balance: port registers %.1f to %.1f ps" [lindex $port_arrivals 0] [lindex $port_arrivals end]]
+  }
   dict for {branch latency} $latencies {
     puts [format "clock balance: %s %.1f ps" $branch $latency]
   }
@@ -177,21 +250,46 @@ proc pad_branch {inst count master} {
   }
 }
 
+# take out the pad in front of the input of inst
+proc unpad_branch {inst} {
+  set input [$inst findITerm A]
+  foreach iterm [[$input getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set pad [$iterm getInst]
+    }
+  }
+  set upstream [[$pad findITerm A] getNet]
+  set net [$input getNet]
+  $input disconnect
+  $input connect $upstream
+  odb::dbInst_destroy $pad
+  odb::dbNet_destroy $net
+}
+
 # Pad every early branch up to the latest one. A round adds no more pads
 # than fit into the deficit at the delay that a pad last added to that
 # branch, so branches approach the latest from below.
 set ::clock_pads 0
 set pad_master [$db findMaster $::env(CLOCK_PAD_BUFFER)]
 set pad_delay {}
+
+# the latest branch, and for the port registers the mean arrival less the lead
+proc branch_target {branch latencies} {
+  if {$branch eq "clock_ports"} {
+    return [expr {$::mean_arrival - $::env(PORT_CLOCK_LEAD)}]
+  }
+  return [tcl::mathfunc::max {*}[dict values [dict remove $latencies clock_ports]]]
+}
+
 set latencies [branch_latencies]
 for {set round 1} {$round <= 6} {incr round} {
-  set target [tcl::mathfunc::max {*}[dict values $latencies]]
+  set target [branch_target clock_corner $latencies]
   set added {}
   dict for {branch latency} $latencies {
     if {![dict exists $pad_delay $branch]} {
       dict set pad_delay $branch $::env(CLOCK_PAD_DELAY)
     }
-    set count [expr {int(($target - $latency) / [dict get $pad_delay $branch])}]
+    set count [expr {int(([branch_target $branch $latencies] - $latency) / [dict get $pad_delay $branch])}]
     if {$count > 0} {
       pad_branch [$block findInst $branch] $count $pad_master
       dict set added $branch $count
@@ -211,7 +309,7 @@ for {set round 1} {$round <= 6} {incr round} {
 
 # The last step, under one pad, is taken by the size of each tap: the weakest
 # size that keeps the slice at or ahead of the latest branch.
-set target [tcl::mathfunc::max {*}[dict values $latencies]]
+set target [branch_target clock_corner $latencies]
 foreach branch [dict keys $latencies] {
   if {![string match clock_tap_* $branch]} {
     continue
@@ -229,6 +327,30 @@ foreach branch [dict keys $latencies] {
   }
   $inst swapMaster $best
   puts "clock balance: $branch trimmed to [$best getName]"
+}
+
+# The port branch keeps its strong buffer, whose sharp edge scales with the
+# corner's. Its last step is one more pad, of the size that lands nearest
+# its target, or none.
+if {[dict exists $latencies clock_ports]} {
+  set inst [$block findInst clock_ports]
+  set latencies [branch_latencies]
+  set best_gap [expr {abs([dict get $latencies clock_ports] - [branch_target clock_ports $latencies])}]
+  set best ""
+  foreach size $::env(CLOCK_TRIM_BUFFERS) {
+    pad_branch $inst 1 [$db findMaster $size]
+    set trial [branch_latencies]
+    set gap [expr {abs([dict get $trial clock_ports] - [branch_target clock_ports $trial])}]
+    if {$gap < $best_gap} {
+      set best_gap $gap
+      set best $size
+    }
+    unpad_branch $inst
+  }
+  if {$best ne ""} {
+    pad_branch $inst 1 [$db findMaster $best]
+  }
+  puts [format "clock balance: clock_ports last pad %s, %.1f ps from its target" [expr {$best eq "" ? "none" : $best}] $best_gap]
 }
 branch_latencies
 

@@ -11,5 +11,9 @@ set_input_delay 0 {*}[at_mean_arrival gpu_clk] [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en] -to [get_clocks fab_clk]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+if {[info exists ::env(SCAN_REORDER_WINDOW)]} {
+  source $::env(LAYOUT_DIR)/scan/reorder.tcl
+  estimate_parasitics -placement
+}
 repair_timing_helper
 detailed_placement

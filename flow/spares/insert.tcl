@@ -220,6 +220,31 @@ for {set a 0} {$a < $trials} {incr a} {
 note [format "spares: cover radius %.2f um, %.1f um bins, %d bins of targets, lattice offset %s of %d x %d" \
   [expr {double($radius) / $dbu}] [expr {double($bin) / $dbu}] [dict size $counts] $chosen $trials $trials]
 
+# A layout that the lattice covers with fewer groups than the plan gets the
+# others where targets lie farthest from any group.
+while {[llength $centres] / 2 < $groups_planned} {
+  set best_gap -1
+  foreach key [lsort -dictionary [dict keys $counts]] {
+    lassign [split $key ,] i j
+    set x [expr {[$core xMin] + $i * $bin + $bin / 2}]
+    set y [expr {[$core yMin] + $j * $bin + $bin / 2}]
+    set gap ""
+    foreach {cx cy} $centres {
+      set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+      if {$gap eq "" || $distance < $gap} {
+        set gap $distance
+      }
+    }
+    if {$gap > $best_gap} {
+      set best_gap $gap
+      set best [list $x $y]
+    }
+  }
+  lappend centres {*}[placeable {*}$best]
+  note [format "spares: a group added at %.1f %.1f um, %.1f um from the nearest" \
+    [expr {double([lindex $centres end-1]) / $dbu}] [expr {double([lindex $centres end]) / $dbu}] [expr {double($best_gap) / $dbu}]]
+}
+
 set group_count [expr {[llength $centres] / 2}]
 note "spares: $group_count groups (plan $groups_planned)"
 if {$group_count != $groups_planned} {
