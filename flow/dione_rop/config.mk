@@ -79,9 +79,11 @@ export MIN_CLK_ROUTING_LAYER = M6
 export PRE_FINAL_REPORT_TCL = $(LAYOUT_DIR)/dione_rop/final_report_pre.tcl
 
 # Release 1.3 lays the top out again. The registers that capture from the
-# gpu_clk inputs get a clock branch of their own that reaches them 5 ps ahead
-# of the port budgets' reference, so global route keeps only 10 ps of hold in
-# hand, and hold is repaired on the routed layout with extracted parasitics.
+# gpu_clk inputs get a clock branch of their own, whose middle arrival lies
+# 15 ps before the port budgets' reference. The chains are stitched again by
+# clock arrival, so that a shift path captures at most about 10 ps after its
+# launch. Placement and global route then keep only 10 ps of hold in hand,
+# and hold is repaired on the routed layout with its extraction.
 ifeq ($(FLOW_VARIANT),r13)
 export PORT_CLOCK_INPUTS = frag* bin_* axi_* gpu_rst_n
 export PORT_CLOCK_LEAD = 15
