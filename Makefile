@@ -31,6 +31,8 @@ include eco/eco2.mk
 include flow/top_r13.mk
 include scripts/spares.mk
 include scripts/hold_count.mk
+include scripts/hold_account.mk
+include scripts/regions.mk
 
 FORCE:
 
