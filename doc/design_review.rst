@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the requirements and the plan, and again later from the requirements and the plan alone. Each finding below was worked through as a concrete case, and the plan was fixed where the case held. The last column names the testbench run (``+test=NAME`` of the top-level testbench) or the layout run that covers the finding. Findings E1 to E3 were traced in the released 1.0 RTL against the Interface chapter and are handled in release 1.1.
+The plan was reviewed before design work by reviewers who had only the requirements and the plan, and again later from the requirements and the plan alone. Each finding below was worked through as a concrete case, and the plan was fixed where the case held. The last column names the testbench run (``+test=NAME`` of the top-level testbench) or the layout run that covers the finding. Findings E1 to E3 were traced in the released 1.0 RTL against the Interface chapter and are handled in release 1.1. Findings L1 to L3 come from the review of the release 1.2 layouts and are handled in release 1.3.
 
 .. list-table::
    :header-rows: 1
@@ -117,3 +117,18 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - low
      - No RTL change. A fix needs the ``gpu_clk`` reset carried into the ``fab_clk`` domain as a new crossing, or a time-out on the copies, for a register that software reads only while the block runs. The Interface chapter (AHB-Lite slave, registers) now states that the read-only values hold their last copy while ``gpu_rst_n`` is low and follow again within 64 ``fab_clk`` cycles of the release, as an erratum of 1.0.
      - ``status_gpu_reset`` run, which fails with ``+status_strict=1``
+   * - L1
+     - The routed top of release 1.2 holds 11,818 hold buffers (951 um2). Repair at placement and global route keeps 35 ps of hold on every end to cover the estimates' error on a few short input paths. Of these buffers 11,444 sit on scan shift paths from one register to the next one's scan input, which without them mostly have 10 to 35 ps of hold at FF, and 174 on input port paths.
+     - medium
+     - Release 1.3 lays the top out again. The registers that capture from the ``gpu_clk`` inputs get a clock branch of their own, aimed 15 ps before the budgets' reference. The chains are stitched again by clock arrival once the tree is built. Repair keeps 10 ps of hold before routing, and a routed stage repairs hold and setup on the extraction, in both modes at SS, TT and FF. The top holds 1,000 hold buffers.
+     - ``dione_rop-r13`` sign-off (slack and clocks), ``make hold-count`` (at most 1,500) and ``make hold-account``
+   * - L2
+     - With placement and the clock tree frozen, the port budgets of the 1.2 top moved by 1.2 ps of setup and 1.1 ps of hold against 1.1 (the external delay of ``axi_awready`` went from 989.2 to 990.4 ps).
+     - low
+     - No change. The spare flip-flops do not enter the reference's mean. The spares moved four clock nets and changed the extraction of 100 clock nets by up to 0.17 fF, which made another register the nearest to the mean, and the budgets count from that register's late and early arrivals, whose spread differs by about 1 ps. The integration notes (Constraints) state it.
+     - ``make hold-account``, the trace of the reference from 1.1 to 1.2
+   * - L3
+     - The DRC sample of the 1.2 top judged 512 of its 1,014 windows over the outline, so spare groups 5, 10, 17, 30, 31 and 36, part of groups 4 and 33 and the slice's group 3 lay in no judged window.
+     - low
+     - The 1.3 top is drawn with further seeds, each with its own output folder, and ``scripts/drc_coverage.py`` counts the windows judged over all runs. The windows and groups still unjudged are listed.
+     - DRC draws of ``dione_rop-r13`` (``runs/release.rst``)

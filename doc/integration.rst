@@ -188,6 +188,8 @@ The slice's views are copies of those that the top was built on, so the top and 
 
 Constraints. The constraints of the project count each port budget from the routed tree's mean clock arrival through procs of the sign-off installation. The hand-off SDC is written out after these have run, so each budget names its reference register (``-reference_pin``) and the file sources nothing. It holds ``set_propagated_clock`` and lists the registers of the clock-crossing bounds by name. The reference registers are chosen at SS. The reference pins lie inside the level, so the file must be read with that level's netlist, not with its timing model. ``make handoff`` fails when a readback prints any warning or error, when its log lacks the last line, or when the file defines a proc. ``make handoff-cases`` reads the broken files in ``tests/cases/handoff`` (a budget that calls the sign-off helper, a port that does not exist, a proc of the file's own) and passes only if each readback fails with its expected message.
 
+Reference register between releases. The reference is the register nearest the mean at every corner, and it can change under a change as small as the spares of release 1.2. The spare flip-flops do not enter the mean, because their clock pins are on a tie-low net and have no clock arrival, so the mean is taken over the same 8,319 ``gpu_clk`` registers in 1.1 and 1.2. The router moved four clock nets beside the spares, and sign-off's extraction changed the capacitance of 100 of the 646 clock nets by up to 0.17 fF. No register's arrival moved by more than 0.39 ps, and the mean at SS by 0.012 ps, but that was enough for another register (``u_write_packer.g_fifo[6].u_fifo.g_entry[5].data[38]`` in place of ``g_entry[6].data[7]``) to come nearest to the mean. The reference is ranked on the middle of its early and late arrival, while a setup budget counts from its late arrival and a hold budget from its early one, and the two registers' spreads differ by about 1 ps. Every ``gpu_clk`` input budget therefore moved by 1.2 ps of setup and 1.1 ps of hold (the external delay of ``axi_awready`` went from 989.2 to 990.4 ps at SS). A chip session must read the hand-off SDC of the release that it integrates, and budgets that differ by about a picosecond between releases come from this choice, not from the ports' paths. Release 1.3 is a new layout, so its reference register and arrivals are its own (``runs/r13.rst``).
+
 Top model. The timer writes a model of the whole top, with the slices in it as their models. It leaves out path exceptions with ``-to`` or ``-through``. In this design these are only the register-to-register bounds between ``gpu_clk`` and ``fab_clk``, which no port path crosses, so the model's port arcs are complete. Its input checks and output delays hold the block's clock tree, so the chip's tree must deliver the clock to the ports, not to the registers inside.
 
 Rules at chip level

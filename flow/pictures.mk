@@ -36,3 +36,8 @@ slice-spares-image:
 
 top-spares-image:
 	$(call units_picture,dione_rop-eco2,$(TOP_ECO2_RESULTS)/6_final.odb,$(abspath $(TOP_PICTURE_SLICE_LEF)),LAYOUT_SPARES=1)
+
+# release 1.3, with its spare cells picked out
+.PHONY: top-r13-image
+top-r13-image:
+	$(call units_picture,dione_rop-r13,$(R13_SPARES_RESULTS)/6_final.odb,$(abspath $(TOP_PICTURE_SLICE_LEF)),LAYOUT_SPARES=1)

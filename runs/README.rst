@@ -226,3 +226,33 @@ One row per run that reached a stage worth recording. Slack is at the slow corne
      - not read
      - 0
      - 2,219, 6,431
+   * - `hold closure <r13.rst>`_ run A
+     - before 4bdf537 (be01b76 with ``eco/rtl.patch``)
+     - dione_rop-r13
+     - port branch, chains by location, detailed route; stopped with 4,097 hold buffers
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+   * - `hold closure <r13.rst>`_ run B
+     - before 4bdf537 (be01b76 with ``eco/rtl.patch``)
+     - dione_rop-r13
+     - chains stitched again, routed hold stage, GDS, partial sign-off failed port skew at SS
+     - +21.1
+     - 0
+     - +8.4
+     - not read
+     - not run
+     - 5,520
+   * - `hold closure <r13.rst>`_ run C
+     - 4bdf537 (be01b76 with ``eco/rtl.patch``)
+     - dione_rop-r13
+     - port branch with a strong buffer, routed repair of setup too, GDS, whole sign-off passed
+     - +40.0
+     - 0
+     - +11.0
+     - not read
+     - 0
+     - 5,551

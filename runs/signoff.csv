@@ -55,6 +55,25 @@ dione_rop-eco2,setup_slack_ns,0.03358
 dione_rop-eco2,synth_cells,24796
 dione_rop-eco2,timed_endpoints,44838
 dione_rop-eco2,wire_length_um,558259
+dione_rop-r13,bench_drain_cycles,1049
+dione_rop-r13,bench_encode_cycles,128
+dione_rop-r13,bench_fragments_per_kcycle,1989
+dione_rop-r13,bench_latency_cycles,10
+dione_rop-r13,bench_reports_waiting_max,4
+dione_rop-r13,bench_slice_quads_per_kcycle,969
+dione_rop-r13,cell_area_um2,5551.07
+dione_rop-r13,core_area_um2,242726
+dione_rop-r13,die_area_um2,244898
+dione_rop-r13,excepted_endpoints,640
+dione_rop-r13,exceptions,5
+dione_rop-r13,hold_slack_ns,0.011025
+dione_rop-r13,max_delays_ns,1
+dione_rop-r13,period_ns,1
+dione_rop-r13,power_mw,205.896
+dione_rop-r13,setup_slack_ns,0.040036
+dione_rop-r13,synth_cells,24796
+dione_rop-r13,timed_endpoints,44838
+dione_rop-r13,wire_length_um,535780
 rop_slice,bench_drain_cycles,1049
 rop_slice,bench_encode_cycles,128
 rop_slice,bench_fragments_per_kcycle,1989
