@@ -63,7 +63,7 @@ All changes are in the variant ``r13`` of the top's flow (``flow/top_r13.mk``), 
 - The registers that capture from the ``gpu_clk`` inputs (fragment, binner and AXI ports and ``gpu_rst_n``, 2,665 registers found by tracing each input through logic) hang on a clock branch of their own, ``clock_ports``, beside the corner's. Its last pad is sized so that the middle of its registers' arrivals lies 15 ps before the mean (Specification, Clocking).
 - After the tree the top's two chains are stitched again by clock arrival, with a window of 10 ps (``flow/scan/reorder.tcl``, Specification, Hold closure). Chain 4 holds 8,315 registers in 475 leaf clusters and chain 5 holds 289 in 15.
 - Placement and global route keep 10 ps of hold. A scripted stage then repairs the detail-routed layout on its extraction at SS, TT and FF, in the functional mode and then the shift mode, to 5 ps of hold and 30 ps of setup (``flow/hold/routed.tcl``).
-- The spare stage of 1.2 adds the same plan of 36 groups. The lattice covers the new layout with 34, so two groups go where targets lie farthest from a group (25.4 um from the nearest).
+- The spare stage of 1.2 adds the same plan of 36 groups. On the layout of run B below its lattice covered the targets with 34 groups and the stage stopped, so a layout that needs fewer groups than the plan now gets the others where targets lie farthest from a group (there two, 25.4 um from the nearest). On the released layout the lattice gives 36.
 
 Runs
 ----
