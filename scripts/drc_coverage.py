@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import array
+import hashlib
 import json
 import math
 import re
@@ -16,6 +17,7 @@ TAP_UM = 1.0
 TAP_SHAPES = 200
 
 BOUNDARY, LAYER, XY, UNITS = 0x08, 0x0D, 0x10, 0x03
+BGNLIB, ENDLIB, BGNSTR = 0x01, 0x04, 0x05
 
 
 class Unread(Exception):
@@ -191,7 +193,39 @@ def read_windows_file(path):
     return die, placed, unplaced
 
 
-def read_run(folder):
+def undated_digest(path):
+    data = bytearray(path.read_bytes())
+    offset = 0
+    while offset + 4 <= len(data):
+        length, kind = struct.unpack(">HB", data[offset:offset + 3])
+        if length < 4:
+            raise Unread(f"{path}: GDS record of {length} bytes at byte {offset}")
+        if kind in (BGNLIB, BGNSTR):
+            data[offset + 4:offset + length] = bytes(length - 4)
+        offset += length
+        if kind == ENDLIB:
+            break
+    else:
+        raise Unread(f"{path}: no ENDLIB record")
+    return hashlib.sha256(data).hexdigest()
+
+
+# A rebuilt GDS differs from the one before only in the dates of its library
+# and cells. The file that a run judged is found under the checkout that holds
+# the run's folder (build/signoff/NAME) and must still have the digest that
+# the run recorded.
+def judged_layout(folder, inputs):
+    root = folder.absolute().parents[2]
+    digests = []
+    for name, digest in sorted(inputs.items()):
+        path = root / name
+        if not path.is_file() or hashlib.sha256(path.read_bytes()).hexdigest() != digest:
+            raise Unread(f"{folder}: {path} is no longer the GDS that the run judged")
+        digests.append(undated_digest(path))
+    return digests
+
+
+def read_run(folder, ignore_dates=False):
     report_path = folder / "report.json"
     if not report_path.is_file():
         raise Unread(f"{folder}: no report.json")
@@ -254,7 +288,8 @@ def read_run(folder):
     judged_markers = figures.get("drc_violations", {}).get("value")
     if judged_markers is None or judged_markers != len(markers):
         raise Unread(f"{folder}: {len(markers)} markers of judged rules, the report says {judged_markers}")
-    gds = sorted(digest for name, digest in report.get("inputs", {}).items() if name.endswith(".gds"))
+    inputs = {name: digest for name, digest in report.get("inputs", {}).items() if name.endswith(".gds")}
+    gds = judged_layout(folder, inputs) if ignore_dates and inputs else sorted(inputs.values())
     stock = figures.get("drc_stock_markers", {}).get("value")
     if not gds or stock is None:
         raise Unread(f"{folder}: the report gives no GDS digest or no count of stock markers")
@@ -290,10 +325,12 @@ def main():
     parser.add_argument("--save", type=Path, help="copy each run's report, window list and judged markers here")
     parser.add_argument("--map", action="store_true", help="draw each level's windows: # judged, . not judged")
     parser.add_argument("--unjudged", action="store_true", help="list the windows over the die that no run judged")
+    parser.add_argument("--ignore-dates", action="store_true",
+                        help="compare the judged GDS files with their dates cleared, which needs the files themselves")
     args = parser.parse_args()
 
     try:
-        runs = [read_run(folder) for folder in args.runs]
+        runs = [read_run(folder, args.ignore_dates) for folder in args.runs]
     except (Unread, OSError, ValueError, KeyError) as error:
         sys.exit(f"drc_coverage: {error}")
 
@@ -310,7 +347,8 @@ def main():
         over = {(column, row) for column in range(grid.columns) for row in range(grid.rows) if grid.over_die(column, row)}
         judged = {where for run in group for where in run["placed"].values()}
 
-        print(f"{level}  gds sha256 {', '.join(group[0]['gds']) or 'not given'}")
+        label = "gds sha256, dates cleared" if args.ignore_dates else "gds sha256"
+        print(f"{level}  {label} {', '.join(group[0]['gds']) or 'not given'}")
         print(f"  {'run':<24} {'verdict':<8} {'drc':<5} {'judged':>6} {'placed':>6} {'unplaced':>8} {'new':>4} "
               f"{'markers':>7} {'stock':>7}")
         seen = set()
