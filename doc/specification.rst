@@ -242,7 +242,7 @@ Clocking
 
 The ``gpu_clk`` root sits at the inside corner of the notch. A trunk runs along each spine on M6 and M7 and taps each slice's clock pin, and the corner logic is fed from the root. The tree is balanced by latency: each slice pin's own insertion delay, from the slice's timing model, is given to the tree builder, near taps get added delay, and every top-level register targets the latency of the slice flip-flops. The budget is 350 ps of insertion to the slice pins and 200 ps inside the slice, against 600 ps, with 100 ps of skew across all flip-flops of the die, measured flat. Inside the slice the trunk runs on M5 and M6 and only the last level to the flip-flops uses lower layers. SRAM clock pins join the register tree. ``fab_clk`` has its own small tree in the corner square.
 
-The port budgets count from the mean clock arrival of the top's registers, with a minimum input delay of 0, so a register that captures from an input port must not be clocked much after that mean. From release 1.3 these registers hang on a branch of their own (``clock_ports``) beside the corner's, both driven from the root. The clock tree script finds them by tracing every ``gpu_clk`` input (fragment, binner and AXI ports and ``gpu_rst_n``) forward through logic to the first register, and finds 2,665 of the top's 8,319 ``gpu_clk`` registers, most of them in the distributor's queues. The branch keeps a strong buffer, whose edge scales with the corner's from SS to FF, and is padded like the others. Its last pad is sized so that the middle of its registers' arrivals lies 15 ps before the mean. The tolerance is that every port capture register is clocked within 50 ps of the mean, as the sign-off port skew check asks, and no more than 15 ps after it. The measured arrivals are in the record of release 1.3 (``runs/r13.rst``).
+The port budgets count from the mean clock arrival of the top's registers, with a minimum input delay of 0, so a register that captures from an input port must not be clocked much after that mean. From release 1.3 these registers hang on a branch of their own (``clock_ports``) beside the corner's, both driven from the root. The clock tree script finds them by tracing every ``gpu_clk`` input (fragment, binner and AXI ports and ``gpu_rst_n``) forward through logic to the first register, and finds 2,665 of the top's 8,319 ``gpu_clk`` registers, most of them in the distributor's queues. The branch keeps a strong buffer, whose edge scales with the corner's from SS to FF, and is padded like the others. Its last pad is sized so that the middle of its registers' arrivals lies 15 ps before the mean. The tolerance is that every port capture register is clocked within 50 ps of the mean, as the sign-off port skew check asks, and no more than 15 ps after it. On the 1.3 layout, with sign-off's extraction, the 1,985 fragment capture registers lie from 40.0 ps before to 3.6 ps after the reference at SS and from 26.8 ps before to 0.1 ps after it at FF, and every binner and AXI capture register lies at least 11 ps before it (``runs/r13.rst``).
 
 Hold closure
 ------------

@@ -256,3 +256,13 @@ One row per run that reached a stage worth recording. Slack is at the slow corne
      - not read
      - 0
      - 5,551
+   * - `release 1.3 <release.rst>`_ make signoff
+     - d542fe9 (be01b76 with ``eco/rtl.patch``)
+     - dione_rop-r13
+     - 1.0 to 1.2 rebuilt to the same DEF files, 1.3 top laid out again, GDS, whole sign-off and release run passed, from a clean checkout
+     - +40.0
+     - 0
+     - +11.0
+     - not read
+     - 0
+     - 5,551

@@ -145,7 +145,7 @@ Figures of the whole sign-off runs of ``dione_rop-eco2`` (1.2, as released) and 
      - 535,780 um, 415,240
    * - DRC windows judged over the outline, markers
      - 512 of 1,014 (three draws), none
-     - 497 windows of the die in the whole run, none, and the draws of ``runs/release.rst``
+     - 590 of 1,014 (the release run's sample and three draws), none
 
 Setup at SS gained 6.5 ps over 1.2. The worst path of 1.3 is an input path, from ``frag0_quad_x[3]`` to the distributor's queue register ``u_distributor.g_queue[1].head[52]``, which the port branch clocks 90 ps before the reference's late arrival at SS (414.3 against 504.5 ps), so the lead is paid for in the setup slack of input paths. The routed stage resized 34 cells of the register paths that lay under 30 ps. Skew over all flip-flops of the die, flat, rose from 84.7 to 97.6 ps at SS, against a limit of 100 ps. The port registers now lie up to 40 ps before the mean at SS, where those of 1.2 lay up to 29 ps before and 18 ps after it, and the earliest of them sets the low end of the spread.
 
@@ -171,3 +171,4 @@ Not done
 - The register that captures from ``scan_in[4]`` is not on the port branch and lies 23.7 ps after the reference at SS. Its path has hold slack in both modes.
 - The slice's 1,259 hold buffers stay. Its chains were stitched by location before its tree, as the top's were, and the same change would apply there.
 - Hold with the buffers of 1.3 removed was not estimated.
+- The DRC sample leaves 424 of the top's windows over its outline unjudged, among them those of spare groups 5, 9 and 16 of 1.3 and part of groups 3 and 32 (``runs/release.rst``).

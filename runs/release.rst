@@ -216,3 +216,49 @@ Not run
 - The DRC sample of 1.2 leaves 22 windows of the slice, among them those of one spare group, and 502 windows of the top over its outline unjudged, among them those of six spare groups and part of two more.
 - The power check reads leakage at its default corner (TT). The spares' leakage at SS was not computed.
 - No ``[[fault]]`` is planted.
+
+Release 1.3
+-----------
+
+Release 1.3 lays the top of 1.2 out again with hold closed at its cause (``runs/r13.rst``). It was built once by ``make signoff`` from a fresh clone of main at d542fe9 with an empty build folder and an empty home. The run rebuilt releases 1.0, 1.1 and 1.2 from their sources, laid out the top of 1.3, judged the six configurations and ran the project's own checks on the layouts of every release:
+
+.. code-block:: text
+
+   make signoff SIGNOFF_JOBS=10 (00:14 to 02:54 UTC, 2 h 39 min 48 s)
+   SIGNOFF PASS rop_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS dione_rop: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS dione_rop-eco1: 31 passed; not applicable: antenna, rebuilt, faults
+   SIGNOFF PASS rop_slice-eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS dione_rop-eco2: 31 passed; not applicable: antenna, rebuilt, faults
+   SIGNOFF PASS dione_rop-r13: 31 passed; not applicable: antenna, rebuilt, faults
+   signoff: passed rop_slice dione_rop dione_rop-eco1 rop_slice-eco2 dione_rop-eco2 dione_rop-r13 checks, not signed off nothing
+
+The build of every layout took 7 minutes. The sign-off runs took 9 minutes (slice), 33 (top), 33 (ECO 1), 8 (slice of 1.2), 29 (top of 1.2) and 29 (top of 1.3), and the own checks 11, with DRC draws of the 1.3 top on another build beside them. The DEF files of 1.0, 1.1 and 1.2 equal those of the 1.2 release byte for byte (``rop_slice``, ``dione_rop``, ``dione_rop-eco1``, ``rop_slice-eco2`` and ``dione_rop-eco2``), and so does the 1.3 top's DEF with the one of ``runs/r13.rst``. The run of ``dione_rop-r13`` judged frozen (ports, pins, pin order and outline against the 1.2 top), goals (cell area 5,551.1 um2 of at most 6,250, power 205.896 mW of at most 206.0), levels on the slice run of 1.2 in the same build and record, and every figure of it equals that of the whole run in ``runs/r13.rst`` but the simulation time.
+
+The own checks passed on the 1.3 layout: flat setup +31.0 ps at SS and +202.2 ps at FF, hold +22.5 ps and +11.6 ps, skew 97.6 ps and 73.0 ps, insertion at most 546.6 ps, the SLVT share, the floorplan figures, scan shift through every chain, the four-state reset run, the spare check (``SPARES PASS dione_rop``, worst reach 27.6 um), the bump points (``BUMPS PASS``) and the hold-buffer count (``HOLD BUFFERS PASS dione_rop: 1000 of at most 1500``). The rules report passed on the 1.3 database. Every check of the earlier releases passed as before.
+
+The sign-off command then judged the 1.3 configuration again with the release bars, in the same clone and on the same build, and its report holds ``"release": true``:
+
+.. code-block:: text
+
+   signoff run signoff/dione_rop-r13.toml --release -j 12 --out build/signoff/release-dione_rop-r13
+   SIGNOFF PASS dione_rop-r13: 31 passed; not applicable: antenna, rebuilt, faults   (1413 s)
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+In the same clone, after the release run, ``make handoff`` wrote the views of releases 1.0, 1.1, 1.2 and 1.3 in 286 s. Every SDC readback printed no warning (``dione_rop``: 2 clocks, 231 inputs, 267 outputs), the top's models of 1.3 were written at SS, TT and FF (500 pins each), and the rules reports passed. ``build/handoff-1.3`` holds the 1.3 top's views beside the 1.2 slice's, with ``rop_slice.spares.txt`` (182 spares) and ``dione_rop.spares.txt`` (504 spares). The views are not committed.
+
+DRC coverage of 1.3
+~~~~~~~~~~~~~~~~~~~
+
+The 1.3 top was drawn with seeds 1, 2 and 3 on the build of the working checkout at 4625e20 (61 to 69 minutes each on three cores, ``signoff run signoff/dione_rop-r13.toml --only drc --seed N``, each with its own ``--out``), while ``make signoff`` ran in the release clone. That build's GDS and the release build's differ only in the dates of the library and its cells, so ``scripts/drc_coverage.py --ignore-dates`` counts the release run's sample and the three draws together: 590 of the top's 1,014 windows over its outline (58.2%), with no marker. ``make spare-windows`` places the spares in those windows (``scripts/spare_windows.py``). 31 of the top's 36 spare groups lie wholly in judged windows, groups 3 and 32 in part, and groups 5, 9 and 16 in none. The group numbers of 1.3 are its own, since the groups were placed anew. The top's windows over a slice hold that slice's layout as merged into the top's GDS, and every spare group of the slice lies wholly in a judged window in at least one of the eight copies (group 3 in ``u_slice0`` and ``u_slice4``). Two further draws of the slice alone (seeds 9 and 10, 8 minutes each) judged 47 of its 80 windows and not the two that hold its group 3, (5,1) and (6,1).
+
+Not run
+~~~~~~~
+
+- The slice is that of 1.2, with its 1,259 hold buffers. Its chains were stitched by location before its tree, as the top's were, and were not changed in this release.
+- The ``fab_clk`` registers that capture from the AHB-Lite ports are not on a branch of their own. At SS 87 of them lie after that clock's reference, by at most 1.4 ps.
+- The DRC sample of 1.3 leaves 424 of the top's 1,014 windows over its outline unjudged, among them those of spare groups 5, 9 and 16 and part of groups 3 and 32.
+- The power check reads leakage at its default corner (TT). The spares' leakage at SS was not computed.
+- No ``[[fault]]`` is planted.
