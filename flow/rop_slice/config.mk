@@ -47,3 +47,15 @@ export MIN_CLK_ROUTING_LAYER = M5
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 export POST_PDN_TCL = $(LAYOUT_DIR)/rop_slice/pdn_post.tcl
+
+# Release 1.4 lays the slice out again. Its chains are stitched again by
+# clock arrival once the tree is built, placement and global route keep
+# only a small hold margin, and hold is repaired on the routed layout with
+# its extraction.
+ifeq ($(FLOW_VARIANT),r14)
+export HOLD_SLACK_MARGIN = 5
+export SCAN_REORDER_WINDOW = 10
+export SRAM_CLOCK_LEAD = 20
+export SRAM_CLOCK_BUFFERS = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L \
+  BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+endif

@@ -82,6 +82,14 @@ unset_case_analysis [get_ports scan_en]
 set_input_delay 0 {*}[at_mean_arrival gpu_clk] [get_ports scan_en]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+if {[info exists ::env(SRAM_CLOCK_LEAD)]} {
+  source $::env(LAYOUT_DIR)/rop_slice/sram_clock.tcl
+  estimate_parasitics -placement
+}
+if {[info exists ::env(SCAN_REORDER_WINDOW)]} {
+  source $::env(LAYOUT_DIR)/scan/reorder.tcl
+  estimate_parasitics -placement
+}
 repair_timing_helper
 detailed_placement
 estimate_parasitics -placement
