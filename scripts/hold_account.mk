@@ -89,6 +89,71 @@ HOLD_ACCOUNT_INPUTS_1.3 = $(HOLD_ACCOUNT_DB_1.3) $(HOLD_ACCOUNT_NETLIST_1.3) $(H
   $(HOLD_ACCOUNT_SIGNOFF_1.3)/layout/final.def \
   $(foreach log,4_1_cts 5_1_grt 5_4_hold_func 5_4_hold_shift,$(R13_LOGS)/$(log).log)
 
+# the routed slice of release 1.2, on sign-off's extraction of that layout
+HOLD_ACCOUNT_SLICE_SIGNOFF ?= $(SIGNOFF_OUT)/$(SLICE_ECO2_NAME)
+HOLD_ACCOUNT_SLICE_NETLIST ?= $(SLICE_NETLIST)
+HOLD_ACCOUNT_SLICE_DB = $(SLICE_ECO2_RESULTS)/6_final.odb
+HOLD_ACCOUNT_SLICE_LIBS_SS = $(call view_libs,SS)
+HOLD_ACCOUNT_SLICE_LIBS_FF = $(call view_libs,FF)
+HOLD_ACCOUNT_SLICE_SPEF = $(HOLD_ACCOUNT_SLICE_SIGNOFF)/parasitics/$(1).spef
+
+# one timing run of the slice: name, steps, corner, mode, parasitics (spef or placement)
+define hold_account_slice_run
+$(HOLD_ACCOUNT_OUT)/slice-$(1).tsv: hold-account-inputs-slice
+	@mkdir -p $$(@D)
+	ACCOUNT_STEPS='$(2)' ACCOUNT_DB=$$(HOLD_ACCOUNT_SLICE_DB) ACCOUNT_LIBS='$$(HOLD_ACCOUNT_SLICE_LIBS_$(3))' \
+	ACCOUNT_CORNER=$(3) ACCOUNT_MODE=$(4) ACCOUNT_SDC=$(abspath constraints/rop_slice.$(4).sdc) \
+	ACCOUNT_SPEF=$(if $(filter spef,$(5)),$$(call HOLD_ACCOUNT_SLICE_SPEF,$(3))) ACCOUNT_RC=$(PLATFORM_DIR)/setRC.tcl \
+	ACCOUNT_PORTS= ACCOUNT_THREADS=$(HOLD_ACCOUNT_THREADS) ACCOUNT_OUT=$$@.new \
+	  /usr/bin/time -f '%e %M' -o $(HOLD_ACCOUNT_OUT)/slice-$(1).time \
+	  $(OPENROAD_EXE) -exit scripts/hold_account.tcl > $(HOLD_ACCOUNT_OUT)/slice-$(1).log 2>&1 \
+	  || { tail -20 $(HOLD_ACCOUNT_OUT)/slice-$(1).log; exit 1; }
+	mv $$@.new $$@
+HOLD_ACCOUNT_RUNS_SLICE += $(HOLD_ACCOUNT_OUT)/slice-$(1).tsv
+endef
+
+# with the hold buffers, on sign-off's extraction
+$(eval $(call hold_account_slice_run,1.2-FF-func-spef,hold trace,FF,func,spef))
+$(eval $(call hold_account_slice_run,1.2-FF-shift-spef,hold trace,FF,shift,spef))
+$(eval $(call hold_account_slice_run,1.2-SS-func-spef,hold,SS,func,spef))
+$(eval $(call hold_account_slice_run,1.2-SS-shift-spef,hold,SS,shift,spef))
+
+# the nets of the hold buffers on placement estimates, the rest on sign-off's
+# extraction, first with the buffers and then without them
+$(eval $(call hold_account_slice_run,1.2-FF-func-patched,patch hold,FF,func,spef))
+$(eval $(call hold_account_slice_run,1.2-FF-shift-patched,patch hold,FF,shift,spef))
+$(eval $(call hold_account_slice_run,1.2-FF-func-unbuffered,patch remove hold,FF,func,spef))
+$(eval $(call hold_account_slice_run,1.2-FF-shift-unbuffered,patch remove hold,FF,shift,spef))
+$(eval $(call hold_account_slice_run,1.2-SS-func-unbuffered,patch remove hold,SS,func,spef))
+$(eval $(call hold_account_slice_run,1.2-SS-shift-unbuffered,patch remove hold,SS,shift,spef))
+
+# every net on placement estimates, as the account of the top was made
+$(eval $(call hold_account_slice_run,1.2-FF-func-placement,hold,FF,func,placement))
+$(eval $(call hold_account_slice_run,1.2-FF-func-placement-unbuffered,remove hold,FF,func,placement))
+
+# cells of each stage of the slice
+HOLD_ACCOUNT_STAGES_SLICE = base/2_floorplan base/3_place base/4_cts base/5_1_grt base/6_final eco2/6_final
+
+define hold_account_slice_cells
+$(HOLD_ACCOUNT_OUT)/cells-slice-$(subst /,-,$(1)).tsv: hold-account-inputs-slice
+	@mkdir -p $$(@D)
+	ACCOUNT_STEPS=cells ACCOUNT_DB=$(LAYOUT_BUILD)/results/asap7/rop_slice/$(1).odb ACCOUNT_LIBS= ACCOUNT_CORNER=- \
+	ACCOUNT_MODE=- ACCOUNT_SDC= ACCOUNT_SPEF= ACCOUNT_RC= ACCOUNT_PORTS= ACCOUNT_THREADS=$(HOLD_ACCOUNT_THREADS) \
+	ACCOUNT_OUT=$$@.new /usr/bin/time -f '%e %M' -o $(HOLD_ACCOUNT_OUT)/cells-slice-$(subst /,-,$(1)).time \
+	  $(OPENROAD_EXE) -exit scripts/hold_account.tcl > $$@.log 2>&1 || { tail -20 $$@.log; exit 1; }
+	mv $$@.new $$@
+HOLD_ACCOUNT_RUNS_SLICE += $(HOLD_ACCOUNT_OUT)/cells-slice-$(subst /,-,$(1)).tsv
+endef
+
+$(foreach stage,$(HOLD_ACCOUNT_STAGES_SLICE),$(eval $(call hold_account_slice_cells,$(stage))))
+
+HOLD_ACCOUNT_INPUTS_SLICE = $(HOLD_ACCOUNT_SLICE_DB) $(HOLD_ACCOUNT_SLICE_NETLIST) \
+  $(HOLD_ACCOUNT_SLICE_LIBS_SS) $(HOLD_ACCOUNT_SLICE_LIBS_FF) \
+  $(foreach corner,SS FF,$(call HOLD_ACCOUNT_SLICE_SPEF,$(corner))) $(HOLD_ACCOUNT_SLICE_SIGNOFF)/layout/final.def \
+  $(foreach mode,func shift,$(foreach corner,SS FF,$(HOLD_ACCOUNT_SLICE_SIGNOFF)/timing/$(mode)/$(corner)/sta.tsv)) \
+  $(foreach stage,$(HOLD_ACCOUNT_STAGES_SLICE),$(LAYOUT_BUILD)/results/asap7/rop_slice/$(stage).odb) \
+  $(foreach log,4_1_cts 5_1_grt,$(LAYOUT_BUILD)/logs/asap7/rop_slice/base/$(log).log)
+
 hold_account_check = @for file in $(1); do test -s $$file || { echo "hold-account: missing $$file"; exit 1; }; done
 
 hold-account-inputs:
@@ -96,6 +161,9 @@ hold-account-inputs:
 
 hold-account-inputs-1.3:
 	$(call hold_account_check,$(HOLD_ACCOUNT_INPUTS_1.3))
+
+hold-account-inputs-slice:
+	$(call hold_account_check,$(HOLD_ACCOUNT_INPUTS_SLICE))
 
 # The timing runs take seconds and read layouts that other rules build, so
 # they are redone on every call instead of depending on those rules.
@@ -120,4 +188,29 @@ hold-account-1.3: $(HOLD_ACCOUNT_RUNS_1.3) $(HOLD_ACCOUNT_COMPARED)
 	mv $(HOLD_ACCOUNT_OUT)/account-1.3.txt.new $(HOLD_ACCOUNT_OUT)/account-1.3.txt
 	cat $(HOLD_ACCOUNT_OUT)/account-1.3.txt
 
-.PHONY: hold-account hold-account-1.2 hold-account-1.3 hold-account-inputs hold-account-inputs-1.3
+# Each case is the output of a timing run, and only the clean one is complete.
+HOLD_ACCOUNT_CASES = tests/cases/hold-account
+
+hold-account-cases:
+	@mkdir -p $(HOLD_ACCOUNT_OUT)/cases
+	@for case in $(HOLD_ACCOUNT_CASES)/*.tsv; do \
+	  name=$$(basename $$case); \
+	  expect=$$(sed -n '1s/^# expect: //p' $$case); \
+	  test -n "$$expect" || { echo "$$name: no expect line"; exit 1; }; \
+	  log=$(HOLD_ACCOUNT_OUT)/cases/$$name.txt; \
+	  python3 scripts/hold_account.py run-check $$case > $$log 2>&1; status=$$?; \
+	  grep -q -E "$$expect" $$log || { cat $$log; echo "$$name: no line matches '$$expect'"; exit 1; }; \
+	  case $$name in clean.*) test $$status -eq 0;; *) test $$status -ne 0;; esac \
+	    || { cat $$log; echo "$$name: exit $$status"; exit 1; }; \
+	  echo "$$name: $$(grep -m1 -E "$$expect" $$log | sed 's/^ *//')"; \
+	done
+
+hold-account-slice: $(HOLD_ACCOUNT_RUNS_SLICE)
+	python3 scripts/hold_account.py slice --raw $(HOLD_ACCOUNT_OUT) --netlist $(HOLD_ACCOUNT_SLICE_NETLIST) \
+	  --signoff $(HOLD_ACCOUNT_SLICE_SIGNOFF) --layout-logs $(LAYOUT_BUILD)/logs/asap7/rop_slice \
+	  > $(HOLD_ACCOUNT_OUT)/account-slice-1.2.txt.new
+	mv $(HOLD_ACCOUNT_OUT)/account-slice-1.2.txt.new $(HOLD_ACCOUNT_OUT)/account-slice-1.2.txt
+	cat $(HOLD_ACCOUNT_OUT)/account-slice-1.2.txt
+
+.PHONY: hold-account hold-account-1.2 hold-account-1.3 hold-account-slice hold-account-cases hold-account-inputs \
+  hold-account-inputs-1.3 hold-account-inputs-slice

@@ -24,7 +24,7 @@ KINDS = [
     ('clock tree, own script', r'clock_(root|pad|corner|tap|trunk|ports)'),
     ('port buffers', r'(input|output)\d+$'),
     ('slew, capacitance and fanout repair', r'(load_slew|max_cap|max_length|fanout|wire)\d+$'),
-    ('scan buffers', r'scan_out_buffer_\d+$'),
+    ('scan buffers', r'scan_out_buffer_\d+$|scan_en_port\d*$'),
     ('spares', r'spare_g\d+_'),
     ('ECO 1.1 gates', r'eco\d+_cell\d+$'),
 ]
@@ -34,6 +34,22 @@ INTERFACES = [('fragment ports', r'frag\d'), ('binner', r'bin_'), ('AXI', r'axi_
               ('resets', r'(gpu|fab)_rst_n$'), ('scan enable', r'scan_en$'), ('scan inputs', r'scan_in')]
 FAB_PORTS = r'ahb_|fab_rst_n$|scan_in\[5\]$'
 ROUTED_REPAIR_LINES = r'^hold: \S+ added|RSZ-00(32|33|51|94)|RSZ-0132|RSZ-9495'
+
+SLICE_STAGES = [('slice-base-2_floorplan', 'floorplan'), ('slice-base-3_place', 'placement'),
+                ('slice-base-4_cts', 'clock tree'), ('slice-base-5_1_grt', 'global route'),
+                ('slice-base-6_final', 'routing'), ('slice-eco2-6_final', 'spares 1.2')]
+SLICE_INTERFACES = [('link (dn_*)', r'dn_'), ('reset', r'gpu_rst_n$'), ('scan enable', r'scan_en$'),
+                    ('scan inputs', r'scan_in\[')]
+SLICE_STARTS = [group for group, _ in SLICE_INTERFACES] + ['other ports', 'SRAM outputs', 'registers', 'no hold path']
+SLICE_ENDS = ['SI', 'D', 'SE', 'SRAM input', 'clock gate enable', 'output port', 'other']
+SLICE_CORNERS = [('FF', 'func'), ('FF', 'shift'), ('SS', 'func'), ('SS', 'shift')]
+
+# row kind of a timing run output: least and most fields, and the fields that are numbers
+RUN_ROWS = {'run': (5, 5, ()), 'units': (2, 2, (1,)), 'cell': (7, 7, (3, 4, 5)), 'hold_buffers': (2, 2, (1,)),
+            'patched': (2, 2, (1,)), 'unannotated': (2, 2, (1,)), 'removed': (3, None, (1, 2)),
+            'worst_hold': (2, 2, (1,)), 'hold': (4, 4, (3,)), 'reference': (3, 5, ()), 'mean': (3, 3, (2,)),
+            'register': (8, 8, ()), 'capture': (4, 4, ()), 'external': (5, 5, ()), 'buffer': (11, 11, (3, 4, 5)),
+            'sink': (4, 4, ()), 'reach': (3, 3, ()), 'end': (1, 1, ())}
 
 
 class InputError(Exception):
@@ -293,7 +309,7 @@ def added_cells(args, stages, netlist_path):
                               for row in raw(args, 'cells-' + stage) if row[0] == 'cell'}
     final = stage_cells[stages[-1][0]]
     netlist = read_netlist(netlist_path)
-    netlist_cells = {name: master for name, master in netlist.items() if not master.startswith('rop_slice')}
+    netlist_cells = {name: master for name, master in netlist.items() if not master.startswith(('rop_slice', 'fakeram'))}
     macros = [name for name, (master, _) in final.items() if master.startswith(('rop_slice', 'fakeram'))]
     placed = [name for name in final if name not in macros and kind_of(name, final[name][0]) not in ('taps', 'fillers', 'decaps')]
     removed = [name for name in netlist_cells if name not in final]
@@ -899,6 +915,326 @@ def account_1_3(args, out):
     compare_scan_section(args, traced, out)
 
 
+def check_run(path):
+    if not os.path.isfile(path):
+        raise InputError(f'missing timing run output {path}')
+    rows = []
+    with open(path) as file:
+        for number, line in enumerate(file, 1):
+            if line.startswith('#'):
+                continue
+            row = line.rstrip('\n').split('\t')
+            if rows and rows[-1][0] == 'end':
+                raise InputError(f'{path} line {number}: a row after the end line')
+            if row[0] not in RUN_ROWS:
+                raise InputError(f'{path} line {number}: cannot parse "{line.strip()[:60]}"')
+            least, most, numbers = RUN_ROWS[row[0]]
+            if len(row) < least or (most is not None and len(row) > most):
+                raise InputError(f'{path} line {number}: {row[0]} row with {len(row)} fields')
+            for column in numbers:
+                try:
+                    float(row[column])
+                except ValueError:
+                    raise InputError(f'{path} line {number}: {row[0]} field {column} is not a number: {row[column]}')
+            if row[0] == 'removed' and int(row[2]) != len(row) - 3:
+                raise InputError(f'{path} line {number}: {row[2]} buffers left in place but {len(row) - 3} named')
+            if not rows and row[0] != 'run':
+                raise InputError(f'{path} line {number}: the first row is {row[0]}, not run')
+            rows.append(row)
+    if not rows or rows[-1][0] != 'end':
+        raise InputError(f'{path} has no end line, so its run did not finish')
+    return rows
+
+
+def slice_raw(args, name):
+    return check_run(os.path.join(args.raw, name + '.tsv'))
+
+
+def slice_start(start, macros):
+    if start == '-':
+        return 'no hold path'
+    if '/' not in start:
+        return next((group for group, pattern in SLICE_INTERFACES if re.match(pattern, start)), 'other ports')
+    if start.rsplit('/', 1)[0] in macros:
+        return 'SRAM outputs'
+    return 'registers'
+
+
+def slice_end(end, macros):
+    if end == '-':
+        return '-'
+    if '/' not in end:
+        return 'output port'
+    instance, pin = end.rsplit('/', 1)
+    if instance in macros:
+        return 'SRAM input'
+    if pin == 'ENA':
+        return 'clock gate enable'
+    return pin if pin in ('D', 'SI', 'SE') else 'other'
+
+
+def slice_holds(args, name):
+    rows = slice_raw(args, name)
+    found = holds(rows)
+    if not found:
+        raise InputError(f'no hold rows in {name}')
+    return found, worst(rows)
+
+
+def percentiles(values):
+    deciles = statistics.quantiles(values, n=10)
+    return (f'median {statistics.median(values):+.2f}, 10th to 90th percentile {deciles[0]:+.2f} to {deciles[-1]:+.2f}, '
+            f'range {min(values):+.2f} to {max(values):+.2f} ps over {len(values)} ends')
+
+
+def slice_cells_section(args, out):
+    cells = added_cells(args, SLICE_STAGES, args.netlist)
+    final = cells['final']
+    resized = sum(1 for name, master in cells['netlist_cells'].items() if name in final and final[name][0] != master)
+    print('Cells added by layout', file=out)
+    print(f'{len(cells["netlist_cells"])} synthesized cells without macros ({args.netlist}), {len(cells["removed"])} gone '
+          f'from the final layout, {resized} of the others with another master; {len(cells["placed"])} placed cells '
+          f'without taps, fill and macros, {len(cells["macros"])} macros', file=out)
+    labels = [label for _, label in SLICE_STAGES]
+    counts = cells['counts']
+    rows = []
+    for kind in [kind for kind, _ in KINDS] + ['tie cells']:
+        if counts[kind]:
+            rows.append([kind, counts[kind], f'{cells["areas"][kind]:.1f}'] + [cells['by_stage'][kind][label] or '' for label in labels])
+    rows.append(['all added', cells['added'], f'{added_area(cells):.1f}'] + [''] * len(labels))
+    print('cells by the first database of base (1.0) or eco2 (1.2) that holds them', file=out)
+    table(*drop_empty(['kind', 'cells', 'um2'] + labels, rows, 3), out)
+    table(['physical', 'cells', 'um2'], [[kind, counts[kind], f'{cells["areas"][kind]:.1f}'] for kind, _ in PHYSICAL], out)
+    print('instance name prefixes, the four commonest of each kind', file=out)
+    for kind in counts:
+        print(f'  {kind}: ' + ', '.join(f'{prefix} {count}' for prefix, count in cells['prefixes'][kind].most_common(4)),
+              file=out)
+    print(file=out)
+    return cells
+
+
+def slice_buffers_section(args, cells, macros, out):
+    buffers, sinks, reached = traced_buffers(args, 'slice-1.2')
+    failing = set()
+    for corner, mode in SLICE_CORNERS:
+        failing |= {end for end, (slack, _) in holds(slice_raw(args, f'slice-1.2-{corner}-{mode}-unbuffered')).items() if slack < 0}
+    stage = {name: next((label for key, label in SLICE_STAGES if name in cells['stage_cells'][key]), '?') for name in buffers}
+    unknown = [name for name, label in stage.items() if label not in ('clock tree', 'global route')]
+    if unknown:
+        raise InputError(f'{len(unknown)} hold buffers first appear outside hold repair, such as {unknown[0]} at {stage[unknown[0]]}')
+    area = sum(buffer['area'] for buffer in buffers.values())
+    print(f'Hold buffers of the routed 1.2 slice: {len(buffers)}, {area:.1f} um2, '
+          + ', '.join(f'{count} inserted at {label}' for label, count in sorted(Counter(stage.values()).items())), file=out)
+    print('masters: ' + ', '.join(f'{master} {count}' for master, count in
+                                  Counter(buffer['master'] for buffer in buffers.values()).most_common()), file=out)
+    print(file=out)
+
+    print('by the start and end of the worst FF hold path through each buffer, on sign-off extraction '
+          '(func mode, shift mode where func has none)', file=out)
+    rows = []
+    for label in SLICE_STARTS + ['all']:
+        members = [name for name, buffer in buffers.items() if label == 'all' or slice_start(buffer['start'], macros) == label]
+        if not members and label in ('other ports', 'no hold path'):
+            continue
+        ends = Counter(slice_end(buffers[name]['end'], macros) for name in members)
+        steps = Counter(stage[name] for name in members)
+        rows.append([label, len(members), f'{sum(buffers[name]["area"] for name in members):.1f}']
+                    + [ends[end] for end in SLICE_ENDS]
+                    + [steps['clock tree'], steps['global route'], sum(1 for name in members if buffers[name]['mode'] == 'shift'),
+                       len(set().union(*[reached[name] for name in members])) if members else 0,
+                       sum(1 for name in members if reached[name] & failing)])
+    headers = (['start', 'buffers', 'um2'] + ['to ' + end for end in SLICE_ENDS]
+               + ['at CTS', 'at GRT', 'shift only', 'ends reached', 'reach a failing end'])
+    table(*drop_empty(headers, rows, 3), out)
+    print('ends reached: timing ends in the fan-out of the buffers in either mode; reach a failing end: buffers whose '
+          'fan-out holds an end that misses hold without the buffers at FF or SS in either mode', file=out)
+    link = Counter(re.sub(r'\[\d+\]$', '', buffer['start']) for buffer in buffers.values()
+                   if slice_start(buffer['start'], macros) == 'link (dn_*)')
+    print('link buffers by port: ' + (', '.join(f'{port} {count}' for port, count in sorted(link.items())) or 'none'), file=out)
+    for label in SLICE_STARTS[:4]:
+        members = [buffer for buffer in buffers.values() if slice_start(buffer['start'], macros) == label]
+        if members:
+            worst_member = min(members, key=lambda buffer: float(buffer['slack']))
+            print(f'{label}: worst path through its buffers {worst_member["start"]} to {worst_member["end"]}, '
+                  f'{float(worst_member["slack"]):.1f} ps ({worst_member["mode"]})', file=out)
+
+    sink_kinds = Counter(kind for name in buffers for _, kind in sinks[name])
+    sink_pins = Counter(pin.rsplit('/', 1)[-1] for name in buffers for pin, kind in sinks[name] if kind == 'register')
+    print('pins served, followed forward through buffers: ' + ', '.join(f'{kind} {count}' for kind, count in sink_kinds.most_common())
+          + '; register pins ' + ', '.join(f'{pin} {count}' for pin, count in sink_pins.most_common()), file=out)
+    heads = Counter(buffer['head_kind'] for buffer in buffers.values())
+    print('chain drivers, followed back through buffers: ' + ', '.join(f'{kind} {count}' for kind, count in heads.most_common()), file=out)
+    scan_ends = Counter(pin for name in buffers for pin, kind in sinks[name] if kind == 'register' and pin.endswith('/SI'))
+    print(f'SI pins behind hold buffers {len(scan_ends)}, buffers in front of each: '
+          + ', '.join(f'{count} on {ends}' for count, ends in sorted(Counter(scan_ends.values()).items())), file=out)
+    bins = [(-1e9, 0), (0, 5), (5, 10), (10, 15), (15, 25), (25, 1e9)]
+    rows = []
+    for corner, mode in SLICE_CORNERS:
+        after = holds(slice_raw(args, f'slice-1.2-{corner}-{mode}-unbuffered'))
+        slacks = [after[pin][0] for pin in scan_ends if pin in after]
+        rows.append([f'{corner} {mode}', len(slacks)] + [sum(1 for slack in slacks if low <= slack < high) for low, high in bins])
+    print('hold of these SI pins without the buffers, ps', file=out)
+    table(['corner, mode', 'pins', 'below 0', '0 to 5', '5 to 10', '10 to 15', '15 to 25', '25 and more'], rows, out)
+    return buffers, reached
+
+
+def slice_unbuffered_section(args, macros, reached, out):
+    print('Hold without the hold buffers', file=out)
+    print('The buffers are removed in the session and each one\'s input and output nets are joined. The joined nets take '
+          'placement estimates, because the sign-off extraction holds the buffered layout, and every other net, the whole '
+          'clock tree included, keeps the sign-off extraction of the same layout.', file=out)
+    behind = set().union(*reached.values())
+    summary = []
+    details = {}
+    for corner, mode in SLICE_CORNERS:
+        rows = slice_raw(args, f'slice-1.2-{corner}-{mode}-unbuffered')
+        removed = next((row for row in rows if row[0] == 'removed'), None)
+        patched = next((row for row in rows if row[0] == 'patched'), None)
+        unannotated = next((row for row in rows if row[0] == 'unannotated'), None)
+        if removed is None or patched is None or unannotated is None:
+            raise InputError(f'the {corner} {mode} run without buffers lacks its removal, patch or annotation line')
+        after, worst_after = holds(rows), worst(rows)
+        before, worst_before = slice_holds(args, f'slice-1.2-{corner}-{mode}-spef')
+        missing = sorted(set(before) - set(after))
+        if missing:
+            raise InputError(f'{len(missing)} ends of the buffered {corner} {mode} run are not timed without the buffers, '
+                             f'such as {missing[0]}')
+        failing = [end for end, (slack, _) in after.items() if slack < 0]
+        summary.append([f'{corner} {mode}', removed[1], removed[2], patched[1], unannotated[1], len(after), f'{worst_before:.1f}',
+                        f'{worst_after:.1f}', len(failing), sum(1 for end in failing if end in behind),
+                        sum(1 for slack, _ in after.values() if 0 <= slack < 10), f'{sum(after[end][0] for end in failing):.1f}'])
+        details[(corner, mode)] = (after, before)
+    table(['corner, mode', 'removed', 'left', 'nets estimated', 'constant nets', 'ends', 'worst with', 'worst without',
+           'failing', 'failing behind buffers', '0 to 10 ps', 'TNS'], summary, out)
+    print('nets estimated: nets of the hold buffers taken out of the extraction; constant nets: nets that case analysis '
+          'holds constant and that the estimate passes over, left without parasitics; worst with: the same ends on '
+          'sign-off extraction with the buffers in place; failing behind buffers: failing ends that a hold buffer reaches',
+          file=out)
+    print('The SRAM has a typical view only, which is timed at every corner with its own derate, so the figures of '
+          'the SRAM inputs rest on that view.', file=out)
+    print(file=out)
+
+    for corner, mode in SLICE_CORNERS:
+        after, before = details[(corner, mode)]
+        groups = defaultdict(list)
+        for end, (slack, start) in after.items():
+            groups[(slice_start(start, macros), slice_end(end, macros))].append((slack, end))
+        rows = []
+        for start in SLICE_STARTS:
+            for end in SLICE_ENDS:
+                members = sorted(groups.get((start, end), []))
+                failing = [name for slack, name in members if slack < 0]
+                if not failing and corner == 'SS':
+                    continue
+                if not members:
+                    continue
+                rows.append([start, end, len(members), f'{members[0][0]:.1f}', len(failing),
+                             sum(1 for slack, _ in members if 0 <= slack < 10),
+                             f'{sum(slack for slack, _ in members if slack < 0):.1f}',
+                             f'{min(before[name][0] for name in failing):.1f}' if failing else '-'])
+        print(f'{corner} {mode} without the buffers, by the start and end of each end\'s worst path'
+              + (' (groups with failing ends only)' if corner == 'SS' else ''), file=out)
+        if rows:
+            table(['start', 'end', 'ends', 'worst', 'failing', '0 to 10 ps', 'TNS', 'failing ends with buffers'], rows, out)
+        else:
+            print('no failing ends', file=out)
+            print(file=out)
+
+    for corner, mode in SLICE_CORNERS:
+        after, before = details[(corner, mode)]
+        worst_ends = sorted(after.items(), key=lambda item: item[1][0])[:10]
+        print(f'worst ten ends, {corner} {mode}, without and with the buffers, ps', file=out)
+        table(['end', 'start without', 'without', 'with', 'start with'],
+              [[end, start, f'{slack:.1f}', f'{before[end][0]:.1f}', before[end][1]] for end, (slack, start) in worst_ends], out)
+
+
+def slice_calibration_section(args, reached, out):
+    print('Agreement', file=out)
+    behind = set().union(*reached.values())
+    for mode in ('func', 'shift'):
+        patched, _ = slice_holds(args, f'slice-1.2-FF-{mode}-patched')
+        extracted, _ = slice_holds(args, f'slice-1.2-FF-{mode}-spef')
+        differences = [patched[end][0] - extracted[end][0] for end in extracted if end in behind]
+        if not differences:
+            raise InputError(f'no end behind a hold buffer in the FF {mode} runs')
+        print(f'FF {mode}, buffers in place, their nets estimated minus all nets extracted, ends behind buffers: '
+              f'{percentiles(differences)}', file=out)
+    estimated, _ = slice_holds(args, 'slice-1.2-FF-func-placement')
+    extracted, _ = slice_holds(args, 'slice-1.2-FF-func-spef')
+    print(f'FF func, buffers in place, every net estimated minus extracted: '
+          f'{percentiles([estimated[end][0] - extracted[end][0] for end in extracted])}', file=out)
+    unbuffered, worst_unbuffered = slice_holds(args, 'slice-1.2-FF-func-placement-unbuffered')
+    mixed, worst_mixed = slice_holds(args, 'slice-1.2-FF-func-unbuffered')
+    print(f'FF func without buffers, every net estimated: worst {worst_unbuffered:.1f} ps, '
+          f'{sum(1 for slack, _ in unbuffered.values() if slack < 0)} failing, against {worst_mixed:.1f} ps and '
+          f'{sum(1 for slack, _ in mixed.values() if slack < 0)} with the extraction kept for the other nets', file=out)
+
+    for corner, mode in SLICE_CORNERS:
+        own, worst_own = slice_holds(args, f'slice-1.2-{corner}-{mode}-spef')
+        rows = signoff_rows(os.path.join(args.signoff, 'timing', mode, corner, 'sta.tsv'))
+        measured = {row[5]: float(row[4]) * 1000 for row in rows if row[0] == 'slack' and row[1] == 'min'}
+        common = [end for end in own if end in measured]
+        if not common:
+            raise InputError(f'no end of the {corner} {mode} run is among the sign-off hold slacks')
+        differences = [own[end][0] - measured[end] for end in common]
+        apart = [own[end][0] for end in common if abs(own[end][0] - measured[end]) > 0.1]
+        print(f'{corner} {mode} with buffers, this run minus sign-off: worst {worst_own:.3f} against '
+              f'{min(measured.values()):.3f} ps, ends {len(own)} against {len(measured)}, per end '
+              f'{min(differences):+.3f} to {max(differences):+.3f} ps over {len(common)}; '
+              + (f'{len(apart)} ends differ by more than 0.1 ps, all with {min(apart):.1f} ps or more here' if apart
+                 else 'every end within 0.1 ps'), file=out)
+    print(file=out)
+
+
+def slice_times_section(args, out):
+    rows = []
+    for path in sorted(glob.glob(os.path.join(args.raw, 'slice-1.2-*.time')) + glob.glob(os.path.join(args.raw, 'cells-slice-*.time'))):
+        words = open(path).read().split()
+        if len(words) != 2:
+            raise InputError(f'cannot parse the run time in {path}')
+        name = os.path.basename(path)[:-len('.time')]
+        slice_raw(args, name)
+        rows.append([name, f'{float(words[0]):.1f}', f'{int(words[1]) / 1024:.0f}'])
+    if not rows:
+        raise InputError(f'no run times in {args.raw}')
+    print('Run times, one session each with 4 threads', file=out)
+    table(['run', 'seconds', 'peak MB'], rows + [['all', f'{sum(float(row[1]) for row in rows):.1f}', '']], out)
+
+
+def slice_warnings_section(args, out):
+    lines = []
+    for path in sorted(glob.glob(os.path.join(args.raw, 'slice-1.2-*.log'))):
+        for line in open(path):
+            if re.match(r'\[(WARNING|ERROR)', line):
+                lines.append(f'{os.path.basename(path)}: {line.strip()}')
+    print('Warnings of the timing runs', file=out)
+    for line in lines or ['none']:
+        print(line, file=out)
+    print(file=out)
+
+
+def account_slice(args, out):
+    count = same_layout(args, 'slice-eco2-6_final', args.signoff)
+    run = run_line(args, 'slice-1.2-FF-func-spef')
+    print('Hold account of the routed 1.2 slice', file=out)
+    print(f'{run[1]} with the sign-off parasitics of {os.path.dirname(run[4])}, whose layout holds the same {count} cells '
+          f'in the same places', file=out)
+    print(file=out)
+    cells = slice_cells_section(args, out)
+    macros = set(cells['macros'])
+    print('hold repair in the layout logs of 1.0', file=out)
+    for name in ('4_1_cts.log', '5_1_grt.log'):
+        for line in repair_log_lines(os.path.join(args.layout_logs, 'base'), name,
+                                     r'repair_timing .*hold_margin|RSZ-0032|RSZ-0046'):
+            print(line, file=out)
+    print(file=out)
+    _, reached = slice_buffers_section(args, cells, macros, out)
+    slice_unbuffered_section(args, macros, reached, out)
+    slice_calibration_section(args, reached, out)
+    slice_warnings_section(args, out)
+    slice_times_section(args, out)
+
+
 def main():
     parser = argparse.ArgumentParser()
     accounts = parser.add_subparsers(dest='release', required=True)
@@ -921,11 +1257,25 @@ def main():
     newer.add_argument('--signoff-1.2', dest='signoff_1_2', required=True)
     newer.add_argument('--signoff-1.3', dest='signoff_1_3', required=True)
     newer.add_argument('--layout-logs', required=True)
+    part = accounts.add_parser('slice')
+    part.add_argument('--raw', required=True)
+    part.add_argument('--netlist', required=True)
+    part.add_argument('--signoff', required=True)
+    part.add_argument('--layout-logs', required=True)
+    run = accounts.add_parser('run-check')
+    run.add_argument('run')
     args = parser.parse_args()
     out = sys.stdout
     try:
         if args.release == '1.3':
             account_1_3(args, out)
+            return 0
+        if args.release == 'slice':
+            account_slice(args, out)
+            return 0
+        if args.release == 'run-check':
+            rows = check_run(args.run)
+            print(f'{args.run}: {len(rows)} rows, complete', file=out)
             return 0
         same_layout(args, 'eco2-6_final', args.signoff)
         stage_cells = cells_section(args, out)

@@ -48,18 +48,73 @@ emit hold_buffers [llength $hold_names]
 
 # parasitics
 set estimate [expr {$::env(ACCOUNT_SPEF) eq ""}]
-if {$estimate} {
+set patch [expr {"patch" in $steps}]
+if {$patch && $estimate} {
+  error "hold_account: the patch step needs a SPEF"
+}
+if {$estimate || $patch} {
   source $::env(ACCOUNT_RC)
 } else {
   read_spef $::env(ACCOUNT_SPEF)
+}
+
+# The SPEF holds the buffered layout, so the nets on either side of each
+# hold buffer are dropped from a copy of it and take placement estimates
+# once the buffers are out. Every other net keeps its extraction.
+if {$patch} {
+  set patched {}
+  foreach name $hold_names {
+    foreach iterm [[$block findInst $name] getITerms] {
+      if {([$iterm isInputSignal] || [$iterm isOutputSignal]) && [$iterm getNet] ne "NULL"} {
+        dict set patched [string map {\\ {}} [[$iterm getNet] getName]] 1
+      }
+    }
+  }
+  set patched_spef $::env(ACCOUNT_OUT).spef
+  set source [open $::env(ACCOUNT_SPEF)]
+  set target [open $patched_spef w]
+  set names {}
+  set mapping 0
+  set dropped 0
+  set skip 0
+  while {[gets $source line] >= 0} {
+    if {$skip} {
+      if {[string match {[*]END*} $line]} {
+        set skip 0
+      }
+      continue
+    }
+    if {$line eq "*NAME_MAP"} {
+      set mapping 1
+    } elseif {$mapping && [regexp {^([*][0-9]+) (\S+)$} $line -> key name]} {
+      dict set names $key $name
+    } elseif {[regexp {^[*]D_NET (\S+)} $line -> key]} {
+      set mapping 0
+      set name [string map {\\ {}} [expr {[dict exists $names $key] ? [dict get $names $key] : $key}]]
+      if {[dict exists $patched $name]} {
+        incr dropped
+        set skip 1
+        continue
+      }
+    } elseif {[string match {[*]PORTS} $line]} {
+      set mapping 0
+    }
+    puts $target $line
+  }
+  close $source
+  close $target
+  if {$dropped != [dict size $patched]} {
+    error "hold_account: the SPEF holds $dropped of the [dict size $patched] nets of the hold buffers"
+  }
+  emit patched $dropped
 }
 
 # Removal is checked against the instance count, because remove_buffers
 # strips every buffer of the design, the clock tree's too, when its list
 # is empty or names nothing.
 if {"remove" in $steps} {
-  if {!$estimate} {
-    error "hold_account: removal is timed on placement estimates only"
+  if {!$estimate && !$patch} {
+    error "hold_account: removal is timed on placement estimates or with the patch step"
   }
   if {![llength $hold_names] || [llength [get_cells $hold_names]] != [llength $hold_names]} {
     error "hold_account: the hold buffer list is empty or names missing instances"
@@ -73,8 +128,19 @@ if {"remove" in $steps} {
   set kept [lmap name $hold_names { if {[$block findInst $name] eq "NULL"} continue; set name }]
   emit removed $removed [llength $kept] {*}$kept
 }
-if {$estimate} {
-  estimate_parasitics -placement
+
+proc read_parasitics {} {
+  if {$::estimate || $::patch} {
+    estimate_parasitics -placement
+  }
+  if {$::patch} {
+    read_spef $::patched_spef
+  } elseif {!$::estimate} {
+    read_spef $::env(ACCOUNT_SPEF)
+  }
+}
+if {$estimate || $patch} {
+  read_parasitics
 }
 
 set ::clock_tree_built 1
@@ -84,10 +150,32 @@ set_propagated_clock [all_clocks]
 # The timer keeps each net's reduced model from the budgets' arrival queries,
 # so the parasitics are read again under the full constraints, as sign-off
 # does.
-if {$estimate} {
-  estimate_parasitics -placement
-} else {
-  read_spef $::env(ACCOUNT_SPEF)
+read_parasitics
+
+# The estimator passes over nets that case analysis holds constant, such as
+# the scan enable tree in the functional mode. Any other loaded net without
+# parasitics stops the run.
+if {$patch} {
+  with_output_to_variable text { report_parasitic_annotation -report_unannotated }
+  set constant 0
+  foreach line [split $text \n] {
+    if {![regexp {^ (\S+)$} $line -> name]} {
+      continue
+    }
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || [$pin net] eq "NULL"} {
+      continue
+    }
+    set net [$pin net]
+    if {[llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] < 2} {
+      continue
+    }
+    if {[sta::pin_sim_logic_value $pin] ni {0 1}} {
+      error "hold_account: net [get_full_name $net] has no parasitics"
+    }
+    incr constant
+  }
+  emit unannotated $constant
 }
 emit worst_hold [ps [worst_slack -min]]
 
@@ -313,5 +401,8 @@ if {"trace" in $steps} {
   }
 }
 
+if {$patch} {
+  file delete $patched_spef
+}
 emit end
 close $out
