@@ -107,6 +107,7 @@ eco-checks: eco-sources
 ECO_HANDOFF_OUT ?= $(BUILD)/handoff-1.1
 
 eco-handoff: eco-layout
-	$(MAKE) --no-print-directory handoff-views HANDOFF_OUT=$(ECO_HANDOFF_OUT) HANDOFF_TOP_RESULTS=$(ECO_RESULTS)
+	$(MAKE) --no-print-directory handoff-views HANDOFF_OUT=$(ECO_HANDOFF_OUT) HANDOFF_TOP_RESULTS=$(ECO_RESULTS) \
+	  HANDOFF_SCAN_LOGS=$(BUILD)/checks-$(ECO_NAME)/scan
 
 .PHONY: eco-handoff

@@ -136,7 +136,7 @@ spare_list = awk 'BEGIN {print "\# instance kind cell x_um y_um, lower-left corn
 
 eco2-handoff: eco2-views
 	$(MAKE) --no-print-directory handoff-views HANDOFF_OUT=$(ECO2_HANDOFF_OUT) HANDOFF_SLICE_RESULTS=$(SLICE_ECO2_RESULTS) \
-	  HANDOFF_SLICE_VIEWS=$(SLICE_ECO2_VIEWS) HANDOFF_TOP_RESULTS=$(TOP_ECO2_RESULTS)
+	  HANDOFF_SLICE_VIEWS=$(SLICE_ECO2_VIEWS) HANDOFF_TOP_RESULTS=$(TOP_ECO2_RESULTS) HANDOFF_SCAN_LOGS=$(BUILD)/checks-1.2/scan
 	$(call spare_list,$(SLICE_ECO2_RESULTS)/spares.txt,$(ECO2_HANDOFF_OUT)/rop_slice/rop_slice.spares.txt)
 	$(call spare_list,$(TOP_ECO2_RESULTS)/spares.txt,$(ECO2_HANDOFF_OUT)/dione_rop/dione_rop.spares.txt)
 	@wc -l $(ECO2_HANDOFF_OUT)/*/*.spares.txt

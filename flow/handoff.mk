@@ -11,25 +11,40 @@ HANDOFF_MODES := func shift
 HANDOFF_CORNERS := slow typ fast
 STA_EXE ?= $(shell command -v sta)
 
+# Form of the top's constraints: reference, where each budget names a register
+# of the top and the file is read with the top's netlist, or port, where each
+# budget stands against its clock port and each corner has its own file.
+HANDOFF_SDC_FORM ?= reference
+ifeq ($(filter reference port,$(HANDOFF_SDC_FORM)),)
+$(error HANDOFF_SDC_FORM is reference or port, not '$(HANDOFF_SDC_FORM)')
+endif
+HANDOFF_TOP_SDC_reference := $(HANDOFF_MODES)
+HANDOFF_TOP_SDC_port := $(foreach mode,$(HANDOFF_MODES),$(addprefix $(mode).,$(HANDOFF_CORNERS)))
+
 handoff_tool = TMPDIR=/tmp $(OPENROAD_EXE) -threads $(HANDOFF_THREADS) -exit
 
 HANDOFF_SLICE_COPIES := rop_slice.gds rop_slice.def rop_slice.v rop_slice.spef rop_slice.lef rop_slice.pins \
   $(foreach corner,$(HANDOFF_CORNERS),rop_slice_$(corner).lib)
 HANDOFF_FILES_rop_slice := $(addprefix $(HANDOFF_SLICE)/,$(HANDOFF_SLICE_COPIES) rop_slice.odb rop_slice.pg.v \
-  $(foreach mode,$(HANDOFF_MODES),rop_slice.$(mode).sdc rop_slice.$(mode).readback.log) rop_slice.rules.txt)
+  $(foreach mode,$(HANDOFF_MODES),rop_slice.$(mode).sdc rop_slice.$(mode).readback.log) rop_slice.rules.txt \
+  rop_slice.scan_chains.txt)
 HANDOFF_FILES_dione_rop := $(addprefix $(HANDOFF_TOP)/,dione_rop.gds dione_rop.def dione_rop.v dione_rop.pg.v \
   dione_rop.spef dione_rop.lef dione_rop.odb $(foreach corner,$(HANDOFF_CORNERS),dione_rop_$(corner).lib) \
-  $(foreach mode,$(HANDOFF_MODES),dione_rop.$(mode).sdc dione_rop.$(mode).readback.log) dione_rop.rules.txt)
+  $(foreach name,$(HANDOFF_TOP_SDC_$(HANDOFF_SDC_FORM)),dione_rop.$(name).sdc dione_rop.$(name).readback.log) dione_rop.rules.txt \
+  dione_rop.scan_chains.txt)
 
-.PHONY: handoff handoff-views handoff-slice handoff-top handoff-rules handoff-cases handoff-compare
+.PHONY: handoff handoff-views handoff-slice handoff-top handoff-rules handoff-cases handoff-compare \
+  handoff-scan scan-description-cases
 handoff: handoff-views
 
 handoff-views: handoff-slice handoff-top
 
 handoff-slice: $(HANDOFF_FILES_rop_slice)
+	@$(call scan_compare,rop_slice,)
 	@ls $(HANDOFF_SLICE)
 
 handoff-top: $(HANDOFF_FILES_dione_rop)
+	@$(call scan_compare,dione_rop,rop_slice=$(HANDOFF_SLICE)/rop_slice.scan_chains.txt)
 	@ls $(HANDOFF_TOP)
 
 # slice views written by the layout rules
@@ -67,8 +82,13 @@ HANDOFF_LIBS='$(3)' HANDOFF_DB=$(@D)/$(1).odb HANDOFF_SPEF=$(@D)/$(1).spef \
   HANDOFF_CONSTRAINTS=$(LAYOUT_ROOT)/constraints/$(1).$(2).sdc HANDOFF_SDC=$@ \
   env -u TIMING_VIEWS $(handoff_tool) $(HANDOFF_SCRIPTS)/sdc.tcl > $(@D)/$(1).$(2).sdc.log 2>&1 \
   || { rm -f $@; tail -20 $(@D)/$(1).$(2).sdc.log; exit 1; }
-@! grep -n -E '^\s*(source|proc)\b|/opt/signoff|mean_arrival|clock_tree_built' $@ \
-  || { rm -f $@; echo "$@: refers to the sign-off helpers"; exit 1; }
+$(call sdc_without_helpers,$@)
+endef
+
+# file
+define sdc_without_helpers
+@! grep -n -E '^\s*(source|proc)\b|/opt/signoff|mean_arrival|clock_tree_built' $(1) \
+  || { rm -f $(1); echo "$(1): refers to the sign-off helpers"; exit 1; }
 endef
 
 $(HANDOFF_SLICE)/rop_slice.%.sdc: $(HANDOFF_SLICE)/rop_slice.odb $(HANDOFF_SLICE)/rop_slice.spef \
@@ -78,6 +98,51 @@ $(HANDOFF_SLICE)/rop_slice.%.sdc: $(HANDOFF_SLICE)/rop_slice.odb $(HANDOFF_SLICE
 $(HANDOFF_TOP)/dione_rop.%.sdc: $(HANDOFF_TOP)/dione_rop.odb $(HANDOFF_TOP)/dione_rop.spef \
     $(HANDOFF_SLICE)/rop_slice_slow.lib constraints/dione_rop.%.sdc constraints/dione_rop.tcl $(HANDOFF_SCRIPTS)/sdc.tcl
 	$(call handoff_sdc,dione_rop,$*,$(call view_libs,SS) $(HANDOFF_SLICE)/rop_slice_slow.lib)
+
+# Port form of the top's constraints, for each mode at one corner. The
+# constraints choose each clock's reference register on the flat top, slices
+# included, and the file is written in a session with the slice's model, so
+# that it names only objects of the top's netlist. Without the tree there, the
+# constraints put every budget on its clock port, and the reference's arrival
+# at the corner is then added to it.
+HANDOFF_PORT_WORK := $(HANDOFF_TOP)/port_sdc
+
+define handoff_port_sdc
+$(HANDOFF_PORT_WORK)/dione_rop.%.$(1).references: $(HANDOFF_TOP)/dione_rop.v $(HANDOFF_TOP)/dione_rop.spef \
+    $(HANDOFF_SLICE)/rop_slice.v $(HANDOFF_SLICE)/rop_slice.spef constraints/dione_rop.%.sdc constraints/dione_rop.tcl \
+    $(HANDOFF_SCRIPTS)/port_reference.tcl checks/flat_design.tcl
+	@mkdir -p $$(@D)
+	CHECK_LIBS='$(call view_libs,$(VIEW_CORNER_$(1)))' CHECK_TOP=dione_rop CHECK_BLOCK=rop_slice \
+	  CHECK_SDC=constraints/dione_rop.$$*.sdc CHECK_TOP_NETLIST=$(HANDOFF_TOP)/dione_rop.v \
+	  CHECK_TOP_SPEF=$(HANDOFF_TOP)/dione_rop.spef CHECK_BLOCK_NETLIST=$(HANDOFF_SLICE)/rop_slice.v \
+	  CHECK_BLOCK_SPEF=$(HANDOFF_SLICE)/rop_slice.spef PORT_REFERENCE_REPORT=$$@.new \
+	  $(handoff_tool) $(HANDOFF_SCRIPTS)/port_reference.tcl > $$@.log 2>&1 \
+	  || { rm -f $$@.new; tail -20 $$@.log; exit 1; }
+	@grep '^port reference: .* from ' $$@.log
+	@mv $$@.new $$@
+
+.PRECIOUS: $(HANDOFF_PORT_WORK)/dione_rop.%.$(1).references
+
+$(HANDOFF_TOP)/dione_rop.%.$(1).sdc: $(HANDOFF_PORT_WORK)/dione_rop.%.$(1).references $(HANDOFF_TOP)/dione_rop.v \
+    $(HANDOFF_SLICE)/rop_slice_$(1).lib constraints/dione_rop.%.sdc constraints/dione_rop.tcl \
+    $(HANDOFF_SCRIPTS)/sdc_port.tcl $(HANDOFF_SCRIPTS)/port_budgets.tcl
+	HANDOFF_LIBS='$(call view_libs,$(VIEW_CORNER_$(1))) $(HANDOFF_SLICE)/rop_slice_$(1).lib' \
+	  HANDOFF_NETLIST=$(HANDOFF_TOP)/dione_rop.v HANDOFF_DESIGN=dione_rop \
+	  HANDOFF_CONSTRAINTS=constraints/dione_rop.$$*.sdc HANDOFF_SDC=$(HANDOFF_PORT_WORK)/dione_rop.$$*.$(1).written.sdc \
+	  $(handoff_tool) $(HANDOFF_SCRIPTS)/sdc_port.tcl > $(HANDOFF_PORT_WORK)/dione_rop.$$*.$(1).written.log 2>&1 \
+	  || { tail -20 $(HANDOFF_PORT_WORK)/dione_rop.$$*.$(1).written.log; exit 1; }
+	tclsh $(HANDOFF_SCRIPTS)/port_budgets.tcl $(HANDOFF_PORT_WORK)/dione_rop.$$*.$(1).written.sdc $$< > $$@.new \
+	  || { rm -f $$@.new; exit 1; }
+	$$(call sdc_without_helpers,$$@.new)
+	@mv $$@.new $$@
+
+$(HANDOFF_TOP)/dione_rop.%.$(1).readback.log: $(HANDOFF_TOP)/dione_rop.%.$(1).sdc $(HANDOFF_TOP)/dione_rop.v \
+    $(HANDOFF_SLICE)/rop_slice_$(1).lib $(HANDOFF_SCRIPTS)/sdc_readback.tcl
+	@$$(call sdc_readback,$$<,$(call view_libs,$(VIEW_CORNER_$(1))) $(HANDOFF_SLICE)/rop_slice_$(1).lib,$(HANDOFF_TOP)/dione_rop.v,dione_rop,$$@.new)
+	@mv $$@.new $$@
+endef
+
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_port_sdc,$(corner))))
 
 # Each hand-off SDC is read once in a fresh session of the open timer, with
 # the libraries and the netlist alone. Any warning or error fails it, and so
@@ -140,6 +205,34 @@ endef
 $(HANDOFF_OUT)/%.rules.txt: $(HANDOFF_OUT)/%.odb $(LAYOUT_ROOT)/scripts/rules_report.tcl
 	@$(call handoff_rules,$<,$(notdir $*),$@)
 
+# Scan chains of each level as built, walked on the routed database. The top
+# counts each slice copy by the slice's own description. Every hand-off
+# compares the lengths with those that the release's scan shift simulation
+# flushed, from the logs in HANDOFF_SCAN_LOGS, and a missing log fails it.
+HANDOFF_SCAN_LOGS ?= $(CHECKS_BUILD)/scan
+
+# level, block descriptions as MASTER=FILE
+define handoff_scan
+SCAN_DESIGN=$< SCAN_DESCRIPTION=$@.new SCAN_BLOCKS='$(2)' $(handoff_tool) $(HANDOFF_SCRIPTS)/scan_chains.tcl \
+  > $(@D)/$(1).scan_chains.log 2>&1 || { rm -f $@.new; tail -5 $(@D)/$(1).scan_chains.log; exit 1; }
+@grep '^scan chains: $(1),' $(@D)/$(1).scan_chains.log
+@mv $@.new $@
+endef
+
+scan_compare = python3 $(LAYOUT_ROOT)/scripts/scan_description.py $(HANDOFF_OUT)/$(1)/$(1).scan_chains.txt \
+  --log $(HANDOFF_SCAN_LOGS)/$(1).log $(addprefix --block ,$(2))
+
+$(HANDOFF_SLICE)/rop_slice.scan_chains.txt: $(HANDOFF_SLICE)/rop_slice.odb $(HANDOFF_SCRIPTS)/scan_chains.tcl
+	$(call handoff_scan,rop_slice,)
+
+$(HANDOFF_TOP)/dione_rop.scan_chains.txt: $(HANDOFF_TOP)/dione_rop.odb $(HANDOFF_SLICE)/rop_slice.scan_chains.txt \
+    $(HANDOFF_SCRIPTS)/scan_chains.tcl
+	$(call handoff_scan,dione_rop,rop_slice=$(HANDOFF_SLICE)/rop_slice.scan_chains.txt)
+
+handoff-scan: $(HANDOFF_SLICE)/rop_slice.scan_chains.txt $(HANDOFF_TOP)/dione_rop.scan_chains.txt
+	@$(call scan_compare,rop_slice,)
+	@$(call scan_compare,dione_rop,rop_slice=$(HANDOFF_SLICE)/rop_slice.scan_chains.txt)
+
 # A DEF is first read into a database together with the Liberty files, which
 # make the SRAM and slice clock pins into register clock pins. Their LEF
 # files call these pins signals, and the trunk walk would otherwise go on
@@ -168,7 +261,7 @@ handoff-rules:
 # first line names what the log must show.
 HANDOFF_CASES := tests/cases/handoff
 
-handoff-cases: $(HANDOFF_SLICE)/rop_slice.v
+handoff-cases: handoff-budget-cases $(HANDOFF_SLICE)/rop_slice.v
 	@mkdir -p $(HANDOFF_OUT)/cases
 	@cases=$$(ls $(HANDOFF_CASES)/*.sdc) || exit 1; \
 	for case in $$cases; do \
@@ -182,23 +275,86 @@ handoff-cases: $(HANDOFF_SLICE)/rop_slice.v
 	  echo "  $$(grep -m1 -E "$$expect" $$log)"; \
 	done
 
+# The rewrite of the port budgets must fail on each broken file in
+# tests/cases/handoff/budgets and pass the clean one, and every expect line
+# of a case must match its log.
+HANDOFF_BUDGET_CASES := $(HANDOFF_CASES)/budgets
+
+.PHONY: handoff-budget-cases
+handoff-budget-cases:
+	@mkdir -p $(HANDOFF_OUT)/cases
+	@cases=$$(ls $(HANDOFF_BUDGET_CASES)/*.sdc) || exit 1; \
+	for case in $$cases; do \
+	  log=$(HANDOFF_OUT)/cases/budgets_$$(basename $$case .sdc).log; \
+	  grep -q '^# expect: ' $$case || { echo "$$case: no expect line"; exit 1; }; \
+	  tclsh $(HANDOFF_SCRIPTS)/port_budgets.tcl $$case $(HANDOFF_BUDGET_CASES)/references.txt > $$log 2>&1; \
+	  status=$$?; \
+	  case $$(basename $$case) in clean*) test $$status -eq 0;; *) test $$status -ne 0;; esac \
+	    || { cat $$log; echo "$$case: exit $$status"; exit 1; }; \
+	  sed -n 's/^# expect: //p' $$case | while read -r expect; do \
+	    grep -q -E -- "$$expect" $$log || { echo "$$case: no line matches '$$expect'"; exit 1; }; \
+	  done || exit 1; \
+	  echo "$$case: exit $$status, $$(grep -m1 '^port budgets:' $$log)"; \
+	done
+
+# Each DEF case names on its first lines what the log must show, the scan
+# shift log that it is compared with and any block descriptions. Each log
+# with an expect line is a case of its own, with the clean slice DEF. Every
+# case but the clean ones must fail.
+SCAN_CASES := tests/cases/scan_description
+SCAN_CASE_LEFS = $(LAYOUT_LEFS) $(SCAN_CASES)/rop_slice.lef
+
+scan-description-cases:
+	@mkdir -p $(HANDOFF_OUT)/scan_cases
+	@cases=$$(ls $(SCAN_CASES)/*.def && grep -l '^# expect: ' $(SCAN_CASES)/*.log) || exit 1; \
+	for case in $$cases; do \
+	  name=$$(basename $$case); \
+	  expect=$$(sed -n '1s/^# expect: //p' $$case); \
+	  test -n "$$expect" || { echo "$$name: no expect line"; exit 1; }; \
+	  case $$name in *.log) def=$(SCAN_CASES)/clean.def; log=$$case;; *) def=$$case; log=;; esac; \
+	  log=$${log:-$$(sed -n 's|^# scan log: |$(SCAN_CASES)/|p' $$def)}; \
+	  test -n "$$log" || { echo "$$name: no scan log line"; exit 1; }; \
+	  blocks=$$(sed -n 's|^# blocks: \([^=]*\)=|\1=$(SCAN_CASES)/|p' $$def); \
+	  out=$(HANDOFF_OUT)/scan_cases/$$name; \
+	  rm -f $$out.txt; \
+	  { SCAN_DESIGN=$$def SCAN_DESCRIPTION=$$out.txt SCAN_BLOCKS="$$blocks" SCAN_LEFS='$(SCAN_CASE_LEFS)' \
+	      $(handoff_tool) $(HANDOFF_SCRIPTS)/scan_chains.tcl \
+	    && python3 scripts/scan_description.py $$out.txt --log $$log $${blocks:+--block $$blocks}; } > $$out.log 2>&1; \
+	  status=$$?; \
+	  grep -q -E "$$expect" $$out.log || { tail -20 $$out.log; echo "$$name: no line matches '$$expect'"; exit 1; }; \
+	  case $$name in *clean.def) test $$status -eq 0;; *) test $$status -ne 0;; esac \
+	    || { tail -20 $$out.log; echo "$$name: exit $$status"; exit 1; }; \
+	  echo "$$name: $$(grep -m1 -E "$$expect" $$out.log | sed 's/^ *//')"; \
+	done
+
 # Slack of the paths through the slice's ports, with the slice as its timing
-# model and flat with its netlist and parasitics, at SS and FF.
+# model and flat with its netlist and parasitics, at SS and FF, and also at TT
+# in the port form. The flat session counts the budgets from its own
+# reference, as the constraints do. In the port form the model session reads
+# the hand-off file of its corner, which counts from the same register. Only
+# the flat session can credit the clock path that an output's launch shares
+# with that register, so the output ports of the top keep that difference.
 HANDOFF_COMPARE := $(HANDOFF_OUT)/compare
+HANDOFF_COMPARE_CORNERS ?= $(if $(filter port,$(HANDOFF_SDC_FORM)),slow typ fast,slow fast)
 compare_corner = $(firstword $(subst ., ,$*))
 compare_view = $(lastword $(subst ., ,$*))
-HANDOFF_COMPARE_FILES := $(foreach corner,slow fast,$(foreach view,model flat,$(HANDOFF_COMPARE)/port_paths.$(corner).$(view).txt))
+compare_model_sdc_reference = constraints/dione_rop.func.sdc
+compare_model_sdc_port = $(HANDOFF_TOP)/dione_rop.func.$(compare_corner).sdc
+HANDOFF_COMPARE_FILES := $(foreach corner,$(HANDOFF_COMPARE_CORNERS),$(foreach view,model flat,$(HANDOFF_COMPARE)/port_paths.$(corner).$(view).txt))
 
 handoff-compare: $(HANDOFF_COMPARE_FILES)
-	tclsh $(HANDOFF_SCRIPTS)/port_table.tcl $^ > $(HANDOFF_COMPARE)/port_paths.rst
+	tclsh $(HANDOFF_SCRIPTS)/port_table.tcl $(foreach corner,$(HANDOFF_COMPARE_CORNERS),$(VIEW_CORNER_$(corner)) \
+	  $(HANDOFF_COMPARE)/port_paths.$(corner).model.txt $(HANDOFF_COMPARE)/port_paths.$(corner).flat.txt) \
+	  > $(HANDOFF_COMPARE)/port_paths.rst
 	@cat $(HANDOFF_COMPARE)/port_paths.rst
 
 $(HANDOFF_COMPARE)/port_paths.%.txt: $(HANDOFF_TOP)/dione_rop.v $(HANDOFF_TOP)/dione_rop.spef $(HANDOFF_SLICE)/rop_slice.v \
-    $(HANDOFF_SLICE)/rop_slice.spef $(HANDOFF_SLICE)/rop_slice_slow.lib $(HANDOFF_SLICE)/rop_slice_fast.lib \
-    $(HANDOFF_SCRIPTS)/port_paths.tcl
+    $(HANDOFF_SLICE)/rop_slice.spef $(foreach corner,$(HANDOFF_COMPARE_CORNERS),$(HANDOFF_SLICE)/rop_slice_$(corner).lib \
+    $(if $(filter port,$(HANDOFF_SDC_FORM)),$(HANDOFF_TOP)/dione_rop.func.$(corner).sdc)) $(HANDOFF_SCRIPTS)/port_paths.tcl
 	@mkdir -p $(@D)
 	CHECK_LIBS='$(call view_libs,$(VIEW_CORNER_$(compare_corner))) $(if $(filter model,$(compare_view)),$(HANDOFF_SLICE)/rop_slice_$(compare_corner).lib)' \
-	  CHECK_TOP=dione_rop CHECK_BLOCK=rop_slice CHECK_SDC=constraints/dione_rop.func.sdc \
+	  CHECK_TOP=dione_rop CHECK_BLOCK=rop_slice \
+	  CHECK_SDC=$(if $(filter model,$(compare_view)),$(compare_model_sdc_$(HANDOFF_SDC_FORM)),constraints/dione_rop.func.sdc) \
 	  CHECK_TOP_NETLIST=$(HANDOFF_TOP)/dione_rop.v CHECK_TOP_SPEF=$(HANDOFF_TOP)/dione_rop.spef \
 	  CHECK_BLOCK_NETLIST=$(HANDOFF_SLICE)/rop_slice.v CHECK_BLOCK_SPEF=$(HANDOFF_SLICE)/rop_slice.spef \
 	  PORT_PATHS_VIEW=$(compare_view) PORT_PATHS_REPORT=$@.new \

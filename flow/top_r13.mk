@@ -107,7 +107,7 @@ R13_HANDOFF_OUT ?= $(BUILD)/handoff-1.3
 
 r13-handoff: r13-views
 	$(MAKE) --no-print-directory handoff-views HANDOFF_OUT=$(R13_HANDOFF_OUT) HANDOFF_SLICE_RESULTS=$(SLICE_ECO2_RESULTS) \
-	  HANDOFF_SLICE_VIEWS=$(SLICE_ECO2_VIEWS) HANDOFF_TOP_RESULTS=$(R13_SPARES_RESULTS)
+	  HANDOFF_SLICE_VIEWS=$(SLICE_ECO2_VIEWS) HANDOFF_TOP_RESULTS=$(R13_SPARES_RESULTS) HANDOFF_SCAN_LOGS=$(BUILD)/checks-1.3/scan
 	$(call spare_list,$(SLICE_ECO2_RESULTS)/spares.txt,$(R13_HANDOFF_OUT)/rop_slice/rop_slice.spares.txt)
 	$(call spare_list,$(R13_SPARES_RESULTS)/spares.txt,$(R13_HANDOFF_OUT)/dione_rop/dione_rop.spares.txt)
 	@wc -l $(R13_HANDOFF_OUT)/*/*.spares.txt

@@ -1,13 +1,19 @@
-if {[llength $argv] != 4} {
-  puts stderr "usage: port_table.tcl SLOW_MODEL SLOW_FLAT FAST_MODEL FAST_FLAT"
+if {[llength $argv] == 0 || [llength $argv] % 3 != 0} {
+  puts stderr "usage: port_table.tcl CORNER MODEL FLAT ?CORNER MODEL FLAT ...?"
   exit 1
 }
 
 # slack by corner, view, port and check
+set corners {}
+set files {}
+foreach {corner model flat} $argv {
+  lappend corners $corner
+  lappend files $corner $model $corner $flat
+}
 set slacks {}
 set directions {}
 set srams {}
-foreach corner {SS SS FF FF} path $argv {
+foreach {corner path} $files {
   set file [open $path r]
   set rows 0
   foreach line [split [read $file] "\n"] {
@@ -54,14 +60,15 @@ puts ".. list-table::"
 puts "   :header-rows: 1"
 puts ""
 puts "   * - port"
-foreach heading {"setup, SS" "hold, SS" "setup, FF" "hold, FF"} {
-  puts "     - $heading"
+foreach corner $corners {
+  puts "     - setup, $corner"
+  puts "     - hold, $corner"
 }
 set missing 0
 foreach port [lsort [dict keys $directions]] {
   set cells {}
-  foreach {corner check} {SS setup SS hold FF setup FF hold} {
-    lappend cells [cell $corner $port $check]
+  foreach corner $corners {
+    lappend cells [cell $corner $port setup] [cell $corner $port hold]
   }
   if {[join $cells ""] eq ""} {
     continue
