@@ -30,6 +30,7 @@ include scripts/bumps.mk
 include eco/eco2.mk
 include flow/top_r13.mk
 include flow/slice_r14.mk
+include flow/top_r14.mk
 include scripts/spares.mk
 include scripts/hold_count.mk
 include scripts/hold_stages.mk

@@ -281,6 +281,10 @@ proc branch_target {branch latencies} {
   return [tcl::mathfunc::max {*}[dict values [dict remove $latencies clock_ports]]]
 }
 
+if {[info exists ::env(CLOCK_LEAF_TARGET)]} {
+  source $::env(LAYOUT_DIR)/dione_rop/clock_leaves.tcl
+}
+
 set latencies [branch_latencies]
 for {set round 1} {$round <= 6} {incr round} {
   set target [branch_target clock_corner $latencies]

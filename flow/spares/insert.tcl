@@ -245,6 +245,40 @@ while {[llength $centres] / 2 < $groups_planned} {
     [expr {double([lindex $centres end-1]) / $dbu}] [expr {double([lindex $centres end]) / $dbu}] [expr {double($best_gap) / $dbu}]]
 }
 
+# One that the lattice covers with more loses the groups whose removal
+# leaves the smallest largest gap between a target and its nearest group.
+proc largest_gap {centres} {
+  set largest 0
+  foreach key [dict keys $::counts] {
+    lassign [split $key ,] i j
+    set x [expr {[$::core xMin] + $i * $::bin + $::bin / 2}]
+    set y [expr {[$::core yMin] + $j * $::bin + $::bin / 2}]
+    set gap ""
+    foreach {cx cy} $centres {
+      set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+      if {$gap eq "" || $distance < $gap} {
+        set gap $distance
+      }
+    }
+    set largest [expr {max($largest, $gap)}]
+  }
+  return $largest
+}
+while {[llength $centres] / 2 > $groups_planned} {
+  set best ""
+  for {set index 0} {$index < [llength $centres]} {incr index 2} {
+    set gap [largest_gap [lreplace $centres $index [expr {$index + 1}]]]
+    if {$best eq "" || $gap < $best_gap} {
+      set best $index
+      set best_gap $gap
+    }
+  }
+  note [format "spares: the group at %.1f %.1f um goes, the largest gap is then %.1f um" \
+    [expr {double([lindex $centres $best]) / $dbu}] [expr {double([lindex $centres [expr {$best + 1}]]) / $dbu}] \
+    [expr {double($best_gap) / $dbu}]]
+  set centres [lreplace $centres $best [expr {$best + 1}]]
+}
+
 set group_count [expr {[llength $centres] / 2}]
 note "spares: $group_count groups (plan $groups_planned)"
 if {$group_count != $groups_planned} {
