@@ -22,7 +22,6 @@ include tools/tools.mk
 include flow/layout.mk
 include checks/checks.mk
 include ci.mk
-include signoff.mk
 include flow/pictures.mk
 include flow/handoff.mk
 include eco/eco.mk
@@ -36,6 +35,7 @@ include scripts/hold_count.mk
 include scripts/hold_stages.mk
 include scripts/hold_account.mk
 include scripts/regions.mk
+include signoff.mk
 
 FORCE:
 
