@@ -45,9 +45,18 @@ dict for {chain names} $chains {
     utl::error FLW 730 "chain $chain: no scan_out_buffer_$chain or fewer than two flip-flops"
   }
 
+  # A chain that leaves its level through a port on a budget keeps the last
+  # register of its stitch by location, which lies next to that port, so
+  # that the path to the port stays short. Only the shift path into it can
+  # capture later than the window, and hold repair takes that one.
+  set kept_end {}
+  if {[info exists ::env(SCAN_REORDER_KEEP_END)]} {
+    set kept_end [lindex $flops end]
+  }
+
   # leaf clusters with their latest arrival
   set clusters {}
-  foreach inst $flops {
+  foreach inst [expr {$kept_end eq "" ? $flops : [lrange $flops 0 end-1]}] {
     if {![dict exists $arrival [$inst getName]]} {
       utl::error FLW 731 "chain $chain: [$inst getName] has no clock arrival"
     }
@@ -100,6 +109,10 @@ dict for {chain names} $chains {
       set position [centre $inst]
       lappend order $inst
     }
+  }
+
+  if {$kept_end ne ""} {
+    lappend order $kept_end
   }
 
   # stitch in the new order
