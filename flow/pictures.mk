@@ -41,3 +41,11 @@ top-spares-image:
 .PHONY: top-r13-image
 top-r13-image:
 	$(call units_picture,dione_rop-r13,$(R13_SPARES_RESULTS)/6_final.odb,$(abspath $(TOP_PICTURE_SLICE_LEF)),LAYOUT_SPARES=1)
+
+# release 1.4, both levels, with their spare cells picked out
+.PHONY: slice-r14-image top-r14-image
+slice-r14-image:
+	$(call units_picture,rop_slice-r14,$(SLICE_R14_SPARES_RESULTS)/6_final.odb,,LAYOUT_SPARES=1)
+
+top-r14-image:
+	$(call units_picture,dione_rop-r14,$(R14_SPARES_RESULTS)/6_final.odb,$(abspath $(SLICE_R14_VIEWS)/rop_slice.lef),LAYOUT_SPARES=1)

@@ -35,7 +35,10 @@ $(R14_RESULTS)/5_2_route.odb: $(R14_RESULTS)/1_2_yosys.v
 
 # hold repair on the routed layout, one run for each mode, then fill
 R14_HOLD_MARGIN ?= 5
-R14_SETUP_MARGIN ?= 30
+# The flat reference, among every register of the die, lies 10 to 20 ps
+# after the reference of a session with the slice models, on which the
+# repair works, so setup keeps 10 ps more than in 1.3.
+R14_SETUP_MARGIN ?= 40
 R14_HOLD_CORNERS = slow typ fast
 R14_HOLD = LAYOUT_DIR=$(LAYOUT_DIR) PLATFORM_DIR=$(PLATFORM_DIR) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
   HOLD_THREADS=$(LAYOUT_THREADS) HOLD_MARGIN=$(R14_HOLD_MARGIN) SETUP_MARGIN=$(R14_SETUP_MARGIN) HOLD_CORNERS='$(R14_HOLD_CORNERS)' \

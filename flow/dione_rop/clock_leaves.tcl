@@ -70,56 +70,67 @@ dict for {name pins} $leaf_pins {
 
 set buffer_sizes [lmap name $::env(CLOCK_LEAF_BUFFERS) {$db findMaster $name}]
 set gate_sizes [lmap name $::env(CLOCK_LEAF_GATES) {$db findMaster $name}]
+# Resizing a leaf changes the load on its parent and so moves its siblings,
+# so every leaf is judged again from its present arrival, in a few passes.
 dict for {branch leaves} $branch_leaves {
   set means [lsort -real [lmap leaf $leaves {lindex $leaf 1}]]
   set target [lindex $means [expr {int(($::env(CLOCK_LEAF_TARGET) / 100.0) * ([llength $means] - 1))}]]
-  set resized 0
-  set padded 0
-  set after {}
-  foreach leaf $leaves {
-    lassign $leaf inst mean
-    set pins [dict get $leaf_pins [$inst getName]]
-    set sizes [expr {[string match ICG* [[$inst getMaster] getName]] ? $gate_sizes : $buffer_sizes}]
-    set original [$inst getMaster]
-    set best $original
-    set best_gap [expr {abs($mean - $target)}]
-    foreach size $sizes {
-      $inst swapMaster $size
-      set gap [expr {abs([leaf_mean $pins] - $target)}]
-      if {$gap < $best_gap} {
-        set best $size
-        set best_gap $gap
+  set originals {}
+  set padded {}
+  for {set pass 1} {$pass <= $::env(CLOCK_LEAF_PASSES)} {incr pass} {
+    foreach leaf $leaves {
+      set inst [lindex $leaf 0]
+      set pins [dict get $leaf_pins [$inst getName]]
+      set sizes [expr {[string match ICG* [[$inst getMaster] getName]] ? $gate_sizes : $buffer_sizes}]
+      if {![dict exists $originals [$inst getName]]} {
+        dict set originals [$inst getName] [[$inst getMaster] getName]
       }
-    }
-    $inst swapMaster $best
-    if {[$best getName] ne [$original getName]} {
-      incr resized
-    }
-
-    # A small leaf sits a level higher than the rest, and no size of its
-    # driver moves it far: it gets one pad in front, the size that lands
-    # nearest the target.
-    if {[$inst findITerm A] ne "NULL" && $target - [leaf_mean $pins] > $::env(CLOCK_LEAF_PAD_GAP)} {
+      set best [$inst getMaster]
       set best_gap [expr {abs([leaf_mean $pins] - $target)}]
-      set best ""
-      foreach size $buffer_sizes {
-        pad_branch $inst 1 $size
+      foreach size $sizes {
+        $inst swapMaster $size
         set gap [expr {abs([leaf_mean $pins] - $target)}]
         if {$gap < $best_gap} {
           set best $size
           set best_gap $gap
         }
-        unpad_branch $inst
       }
-      if {$best ne ""} {
-        pad_branch $inst 1 $best
-        incr padded
+      $inst swapMaster $best
+
+      # A small leaf sits a level higher than the rest, and no size of its
+      # driver moves it far: it gets one pad in front, the size that lands
+      # nearest the target.
+      if {[$inst findITerm A] ne "NULL" && ![dict exists $padded [$inst getName]]
+          && $target - [leaf_mean $pins] > $::env(CLOCK_LEAF_PAD_GAP)} {
+        set best_gap [expr {abs([leaf_mean $pins] - $target)}]
+        set best ""
+        foreach size $buffer_sizes {
+          pad_branch $inst 1 $size
+          set gap [expr {abs([leaf_mean $pins] - $target)}]
+          if {$gap < $best_gap} {
+            set best $size
+            set best_gap $gap
+          }
+          unpad_branch $inst
+        }
+        if {$best ne ""} {
+          pad_branch $inst 1 $best
+          dict set padded [$inst getName] 1
+        }
       }
     }
-    lappend after [leaf_mean $pins]
+  }
+  set resized 0
+  set after {}
+  foreach leaf $leaves {
+    set inst [lindex $leaf 0]
+    if {[[$inst getMaster] getName] ne [dict get $originals [$inst getName]]} {
+      incr resized
+    }
+    lappend after [leaf_mean [dict get $leaf_pins [$inst getName]]]
   }
   set after [lsort -real $after]
   puts [format "clock leaves: %s, %d leaves, %d resized, %d padded, to %.1f ps, means %.1f to %.1f ps before and %.1f to %.1f ps after" \
-    $branch [llength $leaves] $resized $padded $target [lindex $means 0] [lindex $means end] [lindex $after 0] [lindex $after end]]
+    $branch [llength $leaves] $resized [dict size $padded] $target [lindex $means 0] [lindex $means end] [lindex $after 0] [lindex $after end]]
 }
 detailed_placement

@@ -94,14 +94,17 @@ endif
 # Release 1.4 lays the top out again by the method of 1.3 on the slice of
 # 1.4. The leaf drivers of the corner and port branches are sized so that
 # each branch's registers arrive close together, which takes the die's skew
-# away from the limit.
+# away from the limit. The port registers, measured flat, lay 9 to 39 ps
+# before the mean of the top's registers with a lead of 15 ps and were the
+# die's earliest at SS, so their branch aims 5 ps before the mean.
 ifeq ($(FLOW_VARIANT),r14)
 export PORT_CLOCK_INPUTS = frag* bin_* axi_* gpu_rst_n
-export PORT_CLOCK_LEAD = 15
+export PORT_CLOCK_LEAD = 5
 export HOLD_SLACK_MARGIN = 10
 export SCAN_REORDER_WINDOW = 10
 export CLOCK_LEAF_TARGET = 90
 export CLOCK_LEAF_PAD_GAP = 15
+export CLOCK_LEAF_PASSES = 3
 export CLOCK_LEAF_BUFFERS = BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx5_ASAP7_75t_R \
   BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx12f_ASAP7_75t_R
 export CLOCK_LEAF_GATES = ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R ICGx8DC_ASAP7_75t_R
