@@ -129,3 +129,10 @@ r14-handoff: r14-views
 	@wc -l $(R14_HANDOFF_OUT)/*/*.spares.txt
 
 .PHONY: r14-route r14-views r14-final-rules r14-checks r14-handoff
+
+# model against flat on the ports of the slice, with the port form of the top's constraints
+r14-handoff-compare: r14-handoff
+	$(MAKE) --no-print-directory handoff-compare HANDOFF_OUT=$(R14_HANDOFF_OUT) HANDOFF_SLICE_VIEWS=$(SLICE_R14_VIEWS) \
+	  HANDOFF_SLICE_RESULTS=$(SLICE_R14_SPARES_RESULTS) HANDOFF_TOP_RESULTS=$(R14_SPARES_RESULTS) HANDOFF_SDC_FORM=port
+
+.PHONY: r14-handoff-compare
