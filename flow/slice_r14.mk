@@ -37,8 +37,20 @@ SLICE_R14_HOLD = LAYOUT_DIR=$(LAYOUT_DIR) PLATFORM_DIR=$(PLATFORM_DIR) RCX_RULES
   HOLD_CORNERS='slow typ fast' HOLD_LIBS_slow='$(call view_libs,SS)' HOLD_LIBS_typ='$(call view_libs,TT)' \
   HOLD_LIBS_fast='$(call view_libs,FF)'
 
+# Leakage recovery after the repair: LVT logic with more than the swap slack
+# at SS goes to its RVT twin of the same footprint, and a cell left under the
+# keep slack goes back.
+SLICE_R14_RECOVER_STEPS ?= L:R
+SLICE_R14_SWAP_SLACK ?= 80
+SLICE_R14_KEEP_SLACK ?= 50
+SLICE_R14_RECOVER = LAYOUT_DIR=$(LAYOUT_DIR) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules RECOVER_THREADS=$(LAYOUT_THREADS) \
+  RECOVER_LIBS_slow='$(call view_libs,SS)' RECOVER_LIBS_fast='$(call view_libs,FF)' \
+  RECOVER_SWAP_SLACK=$(SLICE_R14_SWAP_SLACK) RECOVER_KEEP_SLACK=$(SLICE_R14_KEEP_SLACK) \
+  RECOVER_STEPS='$(SLICE_R14_RECOVER_STEPS)'
+
 $(SLICE_R14_RESULTS)/hold.sha256: FORCE
-	$(call stamp,$(SLICE_R14_RESULTS)/5_2_route.odb flow/hold/routed.tcl $(LAYOUT_TOOL_FILES),$(SLICE_R14_HOLD_MARGIN) $(SLICE_R14_SETUP_MARGIN))
+	$(call stamp,$(SLICE_R14_RESULTS)/5_2_route.odb flow/hold/routed.tcl flow/power/recover.tcl $(LAYOUT_TOOL_FILES),\
+	  $(SLICE_R14_HOLD_MARGIN) $(SLICE_R14_SETUP_MARGIN) $(SLICE_R14_SWAP_SLACK) $(SLICE_R14_KEEP_SLACK) $(SLICE_R14_RECOVER_STEPS))
 
 $(SLICE_R14_RESULTS)/6_1_fill.odb: $(SLICE_R14_RESULTS)/hold.sha256
 	rm -f $(SLICE_R14_RESULTS)/6_*
@@ -47,12 +59,16 @@ $(SLICE_R14_RESULTS)/6_1_fill.odb: $(SLICE_R14_RESULTS)/hold.sha256
 	  $(OPENROAD_EXE) -exit flow/hold/routed.tcl > $(SLICE_R14_LOGS)/5_4_hold_func.log 2>&1 \
 	  || { tail -30 $(SLICE_R14_LOGS)/5_4_hold_func.log; exit 1; }
 	$(SLICE_R14_HOLD) HOLD_MODE=shift HOLD_SDC=$(abspath constraints/rop_slice.shift.sdc) \
-	  HOLD_START_DB=$(SLICE_R14_RESULTS)/5_4_hold_func.odb HOLD_DB=$@.new HOLD_FILL_CELLS='$(ECO_FILL_CELLS)' \
-	  $(OPENROAD_EXE) -exit flow/hold/routed.tcl > $(SLICE_R14_LOGS)/5_4_hold_shift.log 2>&1 \
+	  HOLD_START_DB=$(SLICE_R14_RESULTS)/5_4_hold_func.odb HOLD_DB=$(SLICE_R14_RESULTS)/5_4_hold_shift.odb \
+	  HOLD_FILL_CELLS='$(ECO_FILL_CELLS)' $(OPENROAD_EXE) -exit flow/hold/routed.tcl > $(SLICE_R14_LOGS)/5_4_hold_shift.log 2>&1 \
 	  || { tail -30 $(SLICE_R14_LOGS)/5_4_hold_shift.log; exit 1; }
+	$(SLICE_R14_RECOVER) RECOVER_SDC=$(abspath constraints/rop_slice.func.sdc) RECOVER_START_DB=$(SLICE_R14_RESULTS)/5_4_hold_shift.odb \
+	  RECOVER_DB=$@.new $(OPENROAD_EXE) -exit flow/power/recover.tcl > $(SLICE_R14_LOGS)/5_5_recover.log 2>&1 \
+	  || { tail -30 $(SLICE_R14_LOGS)/5_5_recover.log; exit 1; }
 	cp $(SLICE_R14_RESULTS)/5_1_grt.sdc $(SLICE_R14_RESULTS)/6_1_fill.sdc
 	mv $@.new $@
 	grep -h '^hold:' $(SLICE_R14_LOGS)/5_4_hold_func.log $(SLICE_R14_LOGS)/5_4_hold_shift.log
+	grep -h '^recover:' $(SLICE_R14_LOGS)/5_5_recover.log
 
 $(SLICE_R14_RESULTS)/6_final.odb: $(SLICE_R14_RESULTS)/6_1_fill.odb
 	$(call slice_r14_flow,$(SLICE_R14_VARIANT)) do-6_report do-gds

@@ -46,8 +46,18 @@ R14_HOLD = LAYOUT_DIR=$(LAYOUT_DIR) PLATFORM_DIR=$(PLATFORM_DIR) RCX_RULES=$(PLA
   HOLD_LIBS_typ='$(call view_libs,TT) $(SLICE_R14_VIEWS)/rop_slice_typ.lib' \
   HOLD_LIBS_fast='$(call view_libs,FF) $(SLICE_R14_VIEWS)/rop_slice_fast.lib'
 
+# leakage recovery as in the slice, SLVT to LVT first and then LVT to RVT
+R14_SWAP_SLACK ?= 80
+R14_KEEP_SLACK ?= 50
+R14_RECOVER_STEPS ?= SL:L L:R
+R14_RECOVER = LAYOUT_DIR=$(LAYOUT_DIR) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules RECOVER_THREADS=$(LAYOUT_THREADS) \
+  RECOVER_LIBS_slow='$(call view_libs,SS) $(SLICE_R14_VIEWS)/rop_slice_slow.lib' \
+  RECOVER_LIBS_fast='$(call view_libs,FF) $(SLICE_R14_VIEWS)/rop_slice_fast.lib' \
+  RECOVER_SWAP_SLACK=$(R14_SWAP_SLACK) RECOVER_KEEP_SLACK=$(R14_KEEP_SLACK) RECOVER_STEPS='$(R14_RECOVER_STEPS)'
+
 $(R14_RESULTS)/hold.sha256: FORCE
-	$(call stamp,$(R14_RESULTS)/5_2_route.odb flow/hold/routed.tcl $(LAYOUT_TOOL_FILES),$(R14_HOLD_MARGIN) $(R14_SETUP_MARGIN) $(R14_HOLD_CORNERS))
+	$(call stamp,$(R14_RESULTS)/5_2_route.odb flow/hold/routed.tcl flow/power/recover.tcl $(LAYOUT_TOOL_FILES),\
+	  $(R14_HOLD_MARGIN) $(R14_SETUP_MARGIN) $(R14_HOLD_CORNERS) $(R14_SWAP_SLACK) $(R14_KEEP_SLACK) $(R14_RECOVER_STEPS))
 
 $(R14_RESULTS)/6_1_fill.odb: $(R14_RESULTS)/hold.sha256
 	rm -f $(R14_RESULTS)/6_*
@@ -55,11 +65,15 @@ $(R14_RESULTS)/6_1_fill.odb: $(R14_RESULTS)/hold.sha256
 	  HOLD_DB=$(R14_RESULTS)/5_4_hold_func.odb $(OPENROAD_EXE) -exit flow/hold/routed.tcl > $(R14_LOGS)/5_4_hold_func.log 2>&1 \
 	  || { tail -30 $(R14_LOGS)/5_4_hold_func.log; exit 1; }
 	$(R14_HOLD) HOLD_MODE=shift HOLD_SDC=$(abspath constraints/dione_rop.shift.sdc) HOLD_START_DB=$(R14_RESULTS)/5_4_hold_func.odb \
-	  HOLD_DB=$@.new HOLD_FILL_CELLS='$(ECO_FILL_CELLS)' $(OPENROAD_EXE) -exit flow/hold/routed.tcl > $(R14_LOGS)/5_4_hold_shift.log 2>&1 \
-	  || { tail -30 $(R14_LOGS)/5_4_hold_shift.log; exit 1; }
+	  HOLD_DB=$(R14_RESULTS)/5_4_hold_shift.odb HOLD_FILL_CELLS='$(ECO_FILL_CELLS)' $(OPENROAD_EXE) -exit flow/hold/routed.tcl \
+	  > $(R14_LOGS)/5_4_hold_shift.log 2>&1 || { tail -30 $(R14_LOGS)/5_4_hold_shift.log; exit 1; }
+	$(R14_RECOVER) RECOVER_SDC=$(abspath constraints/dione_rop.func.sdc) RECOVER_START_DB=$(R14_RESULTS)/5_4_hold_shift.odb \
+	  RECOVER_DB=$@.new $(OPENROAD_EXE) -exit flow/power/recover.tcl > $(R14_LOGS)/5_5_recover.log 2>&1 \
+	  || { tail -30 $(R14_LOGS)/5_5_recover.log; exit 1; }
 	cp $(R14_RESULTS)/5_1_grt.sdc $(R14_RESULTS)/6_1_fill.sdc
 	mv $@.new $@
 	grep -h '^hold:' $(R14_LOGS)/5_4_hold_func.log $(R14_LOGS)/5_4_hold_shift.log
+	grep -h '^recover:' $(R14_LOGS)/5_5_recover.log
 
 $(R14_RESULTS)/6_final.odb: $(R14_RESULTS)/6_1_fill.odb
 	$(call r14_flow,$(R14_VARIANT)) do-6_report do-gds
