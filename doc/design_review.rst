@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the requirements and the plan, and again later from the requirements and the plan alone. Each finding below was worked through as a concrete case, and the plan was fixed where the case held. The last column names the testbench run (``+test=NAME`` of the top-level testbench) or the layout run that covers the finding. Findings E1 to E3 were traced in the released 1.0 RTL against the Interface chapter and are handled in release 1.1. Findings L1 to L3 come from the review of the release 1.2 layouts and are handled in release 1.3.
+The plan was reviewed before design work by reviewers who had only the requirements and the plan, and again later from the requirements and the plan alone. Each finding below was worked through as a concrete case, and the plan was fixed where the case held. The last column names the testbench run (``+test=NAME`` of the top-level testbench) or the layout run that covers the finding. Findings E1 to E3 were traced in the released 1.0 RTL against the Interface chapter and are handled in release 1.1. Findings L1 to L3 come from the review of the release 1.2 layouts and are handled in release 1.3. Findings J1 to J6 come from the review of release 1.3 and are handled in release 1.4.
 
 .. list-table::
    :header-rows: 1
@@ -132,3 +132,33 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - low
      - The 1.3 top is drawn with further seeds, each with its own output folder, and ``scripts/drc_coverage.py`` counts the windows judged over all runs. The windows and groups still unjudged are listed.
      - DRC draws of ``dione_rop-r13`` (``runs/release.rst``)
+   * - J1
+     - The slice, which the die holds eight times, carries 1,259 hold buffers a copy. Its chains were stitched by location before its tree, placement and global route kept 15 ps of hold on every end, and no repair ran on the routed extraction. Its SRAM clocks also arrived 34 to 64 ps after the registers that launch into them, against the SRAM's 50 ps hold time.
+     - medium
+     - Release 1.4 lays the slice out again. The SRAM clock buffers are fed and sized so that the SRAM clocks arrive 20 ps before the registers' mean, the chains are stitched again after the tree, each keeping the register next to its ``scan_out`` port last, and the routed stage repairs hold in both modes at every corner. The slice holds 324 hold buffers.
+     - ``rop_slice-r14`` sign-off, ``make hold-count`` at the slice (at most 400), ``make hold-account-slice``
+   * - J2
+     - The die's flat skew at SS is 97.6 ps against 100. The port branch spreads 44 ps over its own registers, and its earliest register is the die's earliest.
+     - low
+     - The 1.4 top sizes each leaf driver of its corner and port branches, and pads the leaves that no size moves, towards the 90th percentile of the branch, and aims the port branch 5 ps before the mean. The die's flat skew is 82.3 ps at SS and 76.0 ps at FF.
+     - ``make r14-checks`` (skew at most 90 ps), sign-off clocks and port skew of ``dione_rop-r14``
+   * - J3
+     - 1.3 stitched the top's chains again after the tree, and the hand-off describes no chain.
+     - low
+     - Every release's hand-off holds a description of each level's chains, traced on its database from each ``scan_in`` to its ``scan_out``, and ``make handoff`` fails when a chain's length differs from the one that the scan shift simulation flushed.
+     - ``make handoff``, ``make scan-description-cases``
+   * - J4
+     - The hand-off SDC counts each budget from a register inside the level, cannot be read with the timing model alone, and asks the chip to take 8 ps (SS) and 19 ps (FF) off the setup slack of ``gpu_rst_n`` and ``scan_in``.
+     - low
+     - The 1.4 hand-off gives the top's budgets against the clock ports with the flat reference's arrivals, one file for each mode and corner, read back with the slice's timing model. On 1.4 the model and the flat design agree within 0.8 ps on ``gpu_rst_n`` and ``scan_in``. The sign-off constraints do not change.
+     - ``make r14-handoff-compare``, ``make handoff-budget-cases``
+   * - J5
+     - The 1,000 hold buffers of 1.3 are given without the stage that inserted them.
+     - low
+     - ``make hold-stages`` counts each level's hold buffers by the stage that first holds them and fails unless they add up to the hand-off DEF's count. 1.3: 258 after the tree, 602 at global route, 140 in the routed functional repair.
+     - ``make hold-stages``, ``make hold-stages-cases``
+   * - J6
+     - The README's opening table gives release 1.0's figures.
+     - low
+     - The table gives the latest signed-off release's figures and names the run that made them. Earlier figures stay in their release sections.
+     - README, Targets and results

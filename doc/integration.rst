@@ -134,7 +134,7 @@ The chip must feed at least these bumps. The block's own drop budget of 3%, shar
 Hand-off views
 --------------
 
-``make handoff`` writes the views of every release: those of 1.0 into ``build/handoff/rop_slice`` and ``build/handoff/dione_rop``, those of 1.1 into ``build/handoff-1.1`` (``make eco-handoff``) and those of 1.2 into ``build/handoff-1.2`` (``make eco2-handoff``). ``make handoff-views`` writes one release's views, by default those of 1.0. ``HANDOFF_OUT`` names another folder, and ``HANDOFF_SLICE_RESULTS``, ``HANDOFF_SLICE_VIEWS`` and ``HANDOFF_TOP_RESULTS`` name other layouts. One release takes about 1.5 minutes from an empty folder with four threads.
+``make handoff`` writes the views of every release: those of 1.0 into ``build/handoff/rop_slice`` and ``build/handoff/dione_rop``, those of 1.1 into ``build/handoff-1.1`` (``make eco-handoff``), those of 1.2 into ``build/handoff-1.2`` (``make eco2-handoff``), those of 1.3 into ``build/handoff-1.3`` (``make r13-handoff``) and those of 1.4 into ``build/handoff-1.4`` (``make r14-handoff``). ``make handoff-views`` writes one release's views, by default those of 1.0. ``HANDOFF_OUT`` names another folder, and ``HANDOFF_SLICE_RESULTS``, ``HANDOFF_SLICE_VIEWS`` and ``HANDOFF_TOP_RESULTS`` name other layouts. One release takes about 1.5 minutes from an empty folder with four threads.
 
 .. list-table::
    :header-rows: 1
@@ -163,6 +163,14 @@ Hand-off views
      - constraints with the port budgets resolved
      - ``func``, ``shift``
      - written from a routed timing session at SS, then read back once in a fresh OpenSTA session
+   * - ``dione_rop.<mode>.<corner>.sdc`` (from 1.4, in place of the top's two files above)
+     - constraints with every budget against its clock port
+     - ``func``, ``shift``, each at SS, TT and FF
+     - the reference's arrivals from a flat session of the top, the file from a session with the slice's model, read back with the top's netlist and the slice's model of that corner
+   * - ``<level>.scan_chains.txt``
+     - scan chains as built, in shift order
+     - ``shift``
+     - traced on the hand-off database, then compared with the release's scan shift simulation
    * - ``<level>_slow.lib``, ``_typ.lib``, ``_fast.lib``
      - timing model
      - SS, TT, FF, ``func``
@@ -186,7 +194,40 @@ Hand-off views
 
 The slice's views are copies of those that the top was built on, so the top and its hand-off agree.
 
-Constraints. The constraints of the project count each port budget from the routed tree's mean clock arrival through procs of the sign-off installation. The hand-off SDC is written out after these have run, so each budget names its reference register (``-reference_pin``) and the file sources nothing. It holds ``set_propagated_clock`` and lists the registers of the clock-crossing bounds by name. The reference registers are chosen at SS. The reference pins lie inside the level, so the file must be read with that level's netlist, not with its timing model. ``make handoff`` fails when a readback prints any warning or error, when its log lacks the last line, or when the file defines a proc. ``make handoff-cases`` reads the broken files in ``tests/cases/handoff`` (a budget that calls the sign-off helper, a port that does not exist, a proc of the file's own) and passes only if each readback fails with its expected message.
+Constraints. The constraints of the project count each port budget from the routed tree's mean clock arrival through procs of the sign-off installation. The hand-off SDC is written out after these have run, so each budget names its reference register (``-reference_pin``) and the file sources nothing. It holds ``set_propagated_clock`` and lists the registers of the clock-crossing bounds by name. The reference registers are chosen at SS. The reference pins lie inside the level, so the file must be read with that level's netlist, not with its timing model. ``make handoff`` fails when a readback prints any warning or error, when its log lacks the last line, or when the file defines a proc. ``make handoff-cases`` reads the broken files in ``tests/cases/handoff`` (a budget that calls the sign-off helper, a port that does not exist, a proc of the file's own) and passes only if each readback fails with its expected message. From release 1.4 the top's files are ``dione_rop.<mode>.<corner>.sdc``, with budgets against the clock ports, read with the top's netlist and the slice's model of that corner (Timing models against flat timing).
+
+Scan chains. ``<level>.scan_chains.txt`` gives each chain of the level as it is routed. It is traced on the hand-off database from each ``scan_in`` port through the SI pins, the QN outputs and any buffers and inverters on the way, to the ``scan_out`` port of the same index. The file begins with ``design: <level>``. Each chain then starts with a line such as ``chain 4: scan_in[4] to scan_out[4], 8315 flip-flops, inverting``, followed by its stages in shift order from ``scan_in``, one to a line and indented by two spaces. A flip-flop is given by its instance name as in the netlist, without DEF escapes. A slice copy is given as ``u_slice3 rop_slice chain 2, 859 flip-flops``, and its length is taken from the slice's own file. A chain is inverting when ``scan_out`` carries the complement of the bit shifted in. The file ends with ``not on a chain: <n> flip-flops`` and their names. From release 1.2 on these are the spare flip-flops (26 in the slice, 72 at the top).
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - chain
+     - clock
+     - flip-flops
+     - polarity
+   * - ``rop_slice``
+     - 0 to 3
+     - ``gpu_clk``
+     - 859 each
+     - inverting
+   * - ``dione_rop``
+     - 0 to 3
+     - ``gpu_clk``
+     - 6,872 each, chain n of ``u_slice0`` to ``u_slice7`` in series
+     - non-inverting
+   * - ``dione_rop``
+     - 4
+     - ``gpu_clk``
+     - 8,315
+     - inverting
+   * - ``dione_rop``
+     - 5
+     - ``fab_clk``
+     - 289
+     - inverting
+
+The order within a chain changes between releases: 1.3 stitched the top's chains 4 and 5 again after the tree, and 1.4 the slice's four chains. The hand-off fails when the trace finds a break, a fork, a loop, a flip-flop or slice chain reached twice, or a chain that ends at another port. It also fails when a chain's length differs from the length that the release's scan shift simulation flushed, read from ``HANDOFF_SCAN_LOGS`` (the ``scan`` folder of that release's checks), so the release's checks must have run first. A missing log, or one without ``SCAN SHIFT PASS``, fails the hand-off. ``make scan-description-cases`` runs the broken designs and logs in ``tests/cases/scan_description`` and passes only if each fails with its expected message.
 
 Reference register between releases. The reference is the register nearest the mean at every corner, and it can change under a change as small as the spares of release 1.2. The spare flip-flops do not enter the mean, because their clock pins are on a tie-low net and have no clock arrival, so the mean is taken over the same 8,319 ``gpu_clk`` registers in 1.1 and 1.2. The router moved four clock nets beside the spares, and sign-off's extraction changed the capacitance of 100 of the 646 clock nets by up to 0.17 fF. No register's arrival moved by more than 0.39 ps, and the mean at SS by 0.012 ps, but that was enough for another register (``u_write_packer.g_fifo[6].u_fifo.g_entry[5].data[38]`` in place of ``g_entry[6].data[7]``) to come nearest to the mean. The reference is ranked on the middle of its early and late arrival, while a setup budget counts from its late arrival and a hold budget from its early one, and the two registers' spreads differ by about 1 ps. Every ``gpu_clk`` input budget therefore moved by 1.2 ps of setup and 1.1 ps of hold (the external delay of ``axi_awready`` went from 989.2 to 990.4 ps at SS). A chip session must read the hand-off SDC of the release that it integrates, and budgets that differ by about a picosecond between releases come from this choice, not from the ports' paths. Release 1.3 is a new layout, so its reference register and arrivals are its own (``runs/r13.rst``).
 
@@ -313,9 +354,61 @@ The other possible causes were checked on the same sessions with full path repor
 - Endpoints. Each compared path ends at the same first register in both views (``rst_n``, or the first scan cell of the chain), so no setup arc of the model stops short of the flat path.
 - Clock latency. The model's arcs include the slice's own latency from its ``gpu_clk`` pin to the register (about 85 ps to ``rst_n`` at FF), and once the reference is aligned they match the flat paths within the remainder.
 
-Margin. Where the top is timed with the slices as models and with the project's constraints, the setup slack of the paths from ``gpu_rst_n`` and ``scan_in[4:0]`` into the slices must be reduced by 8 ps at SS and 19 ps at FF. This applies to the top's hand-off SDC, whose reference was chosen in a session with the SS model (``u_write_packer.g_fifo[6].u_fifo.g_entry[2].data[19]``), and to any chip session that reads it. The top's sign-off also reads the slice models, but the reference that it chooses was not checked. TT was not compared, and the FF figure is used there. The same shift applies to every other ``gpu_clk`` input budget of the top in such a session, because all of them count from the same register. Hold on these ports and setup on ``scan_out`` need no margin, because the model session is pessimistic there. The worst hold path of ``scan_out`` at FF runs from one slice into the next and agrees within 0.4 ps. The flat setup slack on ``gpu_rst_n`` and ``scan_in`` is at least 87.6 ps at SS and 250.3 ps at FF, so the margin is covered at both corners.
+Margin for the views of 1.0 to 1.3. Where the top is timed with the slices as models and with the project's constraints, the setup slack of the paths from ``gpu_rst_n`` and ``scan_in[4:0]`` into the slices must be reduced by 8 ps at SS and 19 ps at FF. This applies to the top's hand-off SDC of these releases, whose reference was chosen in a session with the SS model (``u_write_packer.g_fifo[6].u_fifo.g_entry[2].data[19]`` in 1.0), and to any chip session that reads it. The same shift applies to every other ``gpu_clk`` input budget of the top in such a session, because all of them count from the same register. Hold on these ports and setup on ``scan_out`` need no margin, because the model session is pessimistic there. The flat setup slack on ``gpu_rst_n`` and ``scan_in`` is at least 87.6 ps at SS and 250.3 ps at FF in 1.0, so the margin is covered at both corners.
 
-Change for the next base revision. The slice's model needs no change for these figures, neither in ``flow/views.tcl`` nor in the slice's constraints. The top's references must be chosen once on the flat design and then held in every session that holds the slices as models. A register inside a slice does not exist in such a session, so each budget is written instead against the clock port, with the flat reference's late arrival added to the maximum delay and its early arrival to the minimum, for each corner. ``flow/handoff/sdc.tcl`` would write these files from a flat session of the top, with the slice's netlist and parasitics under each copy as the flat check reads them. The top's model session in ``flow/views.tcl``, the model side of ``make handoff-compare`` and the top's sign-off would then read them without the driving cell. The views of release 1.0 stay as built. ``shift`` and the top's own model were not compared, and the top's sign-off was not run again for these figures.
+Port budgets of the top from release 1.4. The top's hand-off constraints give every port budget against its clock port, in one file for each mode and corner (``dione_rop.<mode>.<corner>.sdc``, with ``<corner>`` one of ``slow``, ``typ`` and ``fast``). In a flat session of the top at each corner, with the slice's netlist and parasitics under each copy, the constraints choose each clock's reference register, for ``gpu_clk`` among all 35,839 registers of the die (``flow/handoff/port_reference.tcl``). That register's arrival from the clock port is added to every budget of its clock, as the timer uses a reference pin: an input launches at the late arrival for setup and at the early one for hold, and an output is captured at the early arrival for setup and at the late one for hold (``flow/handoff/port_budgets.tcl``). The file opens with the reference registers and their arrivals.
+
+.. list-table::
+   :header-rows: 1
+
+   * - budget
+     - delay in the file
+   * - input, maximum
+     - budget plus the reference's late arrival
+   * - input, minimum
+     - budget plus the reference's early arrival
+   * - output, maximum
+     - budget minus the reference's early arrival
+   * - output, minimum
+     - budget minus the reference's late arrival
+
+The file is written in a session with the slice's timing model, so it names only objects of the top's netlist, and it is read back with the top's netlist and the slice's model of the same corner. ``make handoff`` fails on any warning or error there, and ``make handoff-budget-cases`` runs the broken files in ``tests/cases/handoff/budgets``. ``HANDOFF_SDC_FORM = port`` selects this form, which only the 1.4 hand-off sets. The views of releases 1.0 to 1.3 keep one file for each mode, with reference pins. The slice's file keeps that form, because its reference is chosen among the slice's own registers and the file is read only with the slice's netlist.
+
+In this form ``make r14-handoff-compare`` reads each corner's file in the model session and adds TT, while the flat session still reads the project's constraints. On the views of 1.4 the differences, model minus flat in ps, are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - setup, SS
+     - hold, SS
+     - setup, TT
+     - hold, TT
+     - setup, FF
+     - hold, FF
+   * - ``gpu_rst_n``
+     - -0.8
+     - -0.2
+     - -0.6
+     - -0.3
+     - 0.0
+     - -0.5
+   * - ``scan_in``
+     - 0.0
+     - +0.1
+     - -0.5
+     - +0.1
+     - 0.0
+     - -0.7
+   * - ``scan_out``
+     - -11.7
+     - -9.3
+     - -22.3
+     - -20.3
+     - -18.1
+     - +0.2
+
+The link ports agree within 3 ps (``build/handoff-1.4/compare/port_paths.rst``). On ``gpu_rst_n`` and ``scan_in`` the differences are the model's own. On ``scan_out`` the flat session with the constraints credits the clock path that the register at the end of the chain shares with the reference register. A budget against the port has no clock path inside the block and gets no such credit, so the port form is pessimistic on every output port by the clock path that its register shares with the reference, at least the clock root. No margin is needed at chip level for any port in this form. The project's constraints and the top's sign-off are unchanged, and a session that reads them with the slice models still chooses its reference among the top's own registers. The top's own timing model is still written from the constraints in a session with the slice models, and the effect of its reference on that model was not checked. ``shift`` was read back at every corner but not compared.
 
 Timing model caveats
 --------------------

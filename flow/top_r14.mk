@@ -150,3 +150,14 @@ r14-handoff-compare: r14-handoff
 	  HANDOFF_SLICE_RESULTS=$(SLICE_R14_SPARES_RESULTS) HANDOFF_TOP_RESULTS=$(R14_SPARES_RESULTS) HANDOFF_SDC_FORM=port
 
 .PHONY: r14-handoff-compare
+
+# figures of 1.4 against the 1.2 slice and the 1.3 top, from the whole runs of make signoff
+r14-table:
+	python3 scripts/release_table.py \
+	  --run '1.2 slice' $(SIGNOFF_OUT)/$(SLICE_ECO2_NAME)/report.json $(SLICE_ECO2_VIEWS)/rop_slice.def \
+	  --run '1.4 slice' $(SIGNOFF_OUT)/$(SLICE_R14_NAME)/report.json $(SLICE_R14_VIEWS)/rop_slice.def \
+	  --run '1.3 top' $(SIGNOFF_OUT)/$(R13_NAME)/report.json $(R13_VIEWS)/dione_rop.def \
+	  --run '1.4 top' $(SIGNOFF_OUT)/$(R14_NAME)/report.json $(R14_VIEWS)/dione_rop.def > $(BUILD)/r14-table.rst
+	cat $(BUILD)/r14-table.rst
+
+.PHONY: r14-table
