@@ -15,5 +15,17 @@ if {[info exists ::env(SCAN_REORDER_WINDOW)]} {
   source $::env(LAYOUT_DIR)/scan/reorder.tcl
   estimate_parasitics -placement
 }
+# Case analysis keeps scan_en out of the flow's port buffering, and repair
+# can then leave a register on the port's own net, so with SCAN_EN_PORT_BUFFER
+# the port gets its buffer here, 2 um inside its pin on the south edge.
+if {[info exists ::env(SCAN_EN_PORT_BUFFER)]} {
+  set box [[[ord::get_db_block] findBTerm scan_en] getBBox]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set x [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}]
+  set y [expr {double([$box yMax]) / $dbu + 2.0}]
+  insert_buffer -buffer_cell $::env(SCAN_EN_PORT_BUFFER) -net scan_en -buffer_name scan_en_port \
+    -net_name scan_en_tree -location [list $x $y]
+  estimate_parasitics -placement
+}
 repair_timing_helper
 detailed_placement
