@@ -108,3 +108,20 @@ rop_slice-eco2,setup_slack_ns,0.014016
 rop_slice-eco2,synth_cells,9879
 rop_slice-eco2,timed_endpoints,18051
 rop_slice-eco2,wire_length_um,87635.3
+rop_slice-r14,bench_drain_cycles,1049
+rop_slice-r14,bench_encode_cycles,128
+rop_slice-r14,bench_fragments_per_kcycle,1989
+rop_slice-r14,bench_latency_cycles,10
+rop_slice-r14,bench_slice_quads_per_kcycle,969
+rop_slice-r14,cell_area_um2,2142.09
+rop_slice-r14,core_area_um2,6899.9
+rop_slice-r14,die_area_um2,7267.81
+rop_slice-r14,excepted_endpoints,0
+rop_slice-r14,exceptions,1
+rop_slice-r14,hold_slack_ns,0.012849
+rop_slice-r14,period_ns,1
+rop_slice-r14,power_mw,24.6879
+rop_slice-r14,setup_slack_ns,0.017389
+rop_slice-r14,synth_cells,9879
+rop_slice-r14,timed_endpoints,18051
+rop_slice-r14,wire_length_um,88193.4
