@@ -57,6 +57,18 @@ proc leaf_mean {pins} {
   expr {$total / [llength $pins]}
 }
 
+# A weak driver on a full leaf slows the edge at its registers past the
+# sign-off's limit on clock-pin slew, so no size or pad may take the slew of
+# the leaf's registers over CLOCK_MAX_SLEW.
+proc leaf_gap {pins target} {
+  foreach pin $pins {
+    if {[get_property $pin slew_max] > $::env(CLOCK_MAX_SLEW)} {
+      return ""
+    }
+  }
+  expr {abs([leaf_mean $pins] - $target)}
+}
+
 # leaves of each branch with their mean arrival
 set branch_leaves {}
 dict for {name pins} $leaf_pins {
@@ -86,11 +98,11 @@ dict for {branch leaves} $branch_leaves {
         dict set originals [$inst getName] [[$inst getMaster] getName]
       }
       set best [$inst getMaster]
-      set best_gap [expr {abs([leaf_mean $pins] - $target)}]
+      set best_gap [leaf_gap $pins $target]
       foreach size $sizes {
         $inst swapMaster $size
-        set gap [expr {abs([leaf_mean $pins] - $target)}]
-        if {$gap < $best_gap} {
+        set gap [leaf_gap $pins $target]
+        if {$gap ne "" && ($best_gap eq "" || $gap < $best_gap)} {
           set best $size
           set best_gap $gap
         }
@@ -102,12 +114,12 @@ dict for {branch leaves} $branch_leaves {
       # nearest the target.
       if {[$inst findITerm A] ne "NULL" && ![dict exists $padded [$inst getName]]
           && $target - [leaf_mean $pins] > $::env(CLOCK_LEAF_PAD_GAP)} {
-        set best_gap [expr {abs([leaf_mean $pins] - $target)}]
+        set best_gap [leaf_gap $pins $target]
         set best ""
         foreach size $buffer_sizes {
           pad_branch $inst 1 $size
-          set gap [expr {abs([leaf_mean $pins] - $target)}]
-          if {$gap < $best_gap} {
+          set gap [leaf_gap $pins $target]
+          if {$gap ne "" && ($best_gap eq "" || $gap < $best_gap)} {
             set best $size
             set best_gap $gap
           }
