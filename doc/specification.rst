@@ -244,14 +244,14 @@ The ``gpu_clk`` root sits at the inside corner of the notch. A trunk runs along 
 
 The port budgets count from the mean clock arrival of the top's registers, with a minimum input delay of 0, so a register that captures from an input port must not be clocked much after that mean. From release 1.3 these registers hang on a branch of their own (``clock_ports``) beside the corner's, both driven from the root. The clock tree script finds them by tracing every ``gpu_clk`` input (fragment, binner and AXI ports and ``gpu_rst_n``) forward through logic to the first register, and finds 2,665 of the top's 8,319 ``gpu_clk`` registers, most of them in the distributor's queues. The branch keeps a strong buffer, whose edge scales with the corner's from SS to FF, and is padded like the others. Its last pad is sized so that the middle of its registers' arrivals lies 15 ps before the mean. The tolerance is that every port capture register is clocked within 50 ps of the mean, as the sign-off port skew check asks, and no more than 15 ps after it. On the 1.3 layout, with sign-off's extraction, the 1,985 fragment capture registers lie from 40.0 ps before to 3.6 ps after the reference at SS and from 26.8 ps before to 0.1 ps after it at FF, and every binner and AXI capture register lies at least 11 ps before it (``runs/r13.rst``).
 
-From release 1.4 the top also balances its branches leaf by leaf. The tree builder leaves the registers of one branch up to 70 ps apart at SS, the registers behind clock gates earliest, and the die's skew then follows the earliest port capture register. Once the tree is built, each leaf driver of the corner and port branches, buffer or clock gate, is given the size that puts the mean arrival of its registers nearest the 90th percentile of its branch's leaves, and a leaf that no size brings within 15 ps of it gets one pad in front (``flow/dione_rop/clock_leaves.tcl``). A resized leaf changes its parent's load and moves its siblings, so every leaf is judged from its present arrival, in three passes. The branches are then padded as wholes, and the port branch aims 5 ps before the mean, because its registers, measured flat, lie further before the mean than the placement estimates show.
+From release 1.4 the top also balances its branches leaf by leaf. The tree builder leaves the registers of one branch up to 70 ps apart at SS, the registers behind clock gates earliest, and the die's skew then follows the earliest port capture register. Once the tree is built, each leaf driver of the corner and port branches, buffer or clock gate, is given the size that puts the mean arrival of its registers nearest the 90th percentile of its branch's leaves, and a leaf that no size brings within 15 ps of it gets one pad in front (``flow/dione_rop/clock_leaves.tcl``). A resized leaf changes its parent's load and moves its siblings, so every leaf is judged from its present arrival, in three passes. No size or pad may take the slew at the leaf's registers over 70 ps at SS, which keeps the clock pins within the 60 ps that sign-off allows at TT. The branches are then padded as wholes, and the port branch aims 5 ps before the mean, because its registers, measured flat, lie further before the mean than the placement estimates show.
 
 Inside the slice each SRAM clock pin has a buffer of its own. Fed like a leaf of the register tree, that buffer's own delay put the SRAM clock 30 to 60 ps after the registers, which cost several hold buffers on each SRAM input against the SRAM's 50 ps hold time and delayed the SRAM read paths, the slice's longest. From release 1.4 the buffer is fed from the level of the tree and sized so that the SRAM clock arrives 20 ps before the registers' mean arrival at SS (``flow/rop_slice/sram_clock.tcl``).
 
 Hold closure
 ------------
 
-Hold is closed where it is measured. Global routing's wire estimates differ from the routed extraction by up to 25 ps on short paths, so the repair at placement and global route keeps only 10 ps of hold in hand. A scripted stage then repairs the detail-routed layout on its own extraction, at the slow, typical and fast corners together, once in the functional mode and once in the shift mode, to 5 ps of hold and 30 ps of setup, and the router takes the changed nets again (``flow/hold/routed.tcl``).
+Hold is closed where it is measured. Global routing's wire estimates differ from the routed extraction by up to 25 ps on short paths, so the repair at placement and global route keeps only 10 ps of hold in hand. A scripted stage then repairs the detail-routed layout on its own extraction, at the slow, typical and fast corners together, once in the functional mode and once in the shift mode, to 5 ps of hold and 30 ps of setup, and the router takes the changed nets again (``flow/hold/routed.tcl``). Release 1.4 keeps 40 ps of setup at the top, because the flat reference among every register of the die lies 10 to 20 ps after the reference of a session with the slice models, on which the stage repairs.
 
 Scan shift paths run from one register's output straight to the next one's scan input, so their hold slack is the clock-to-output delay less the clock skew between the two. After the clock tree is built the top's chains are stitched again (``flow/scan/reorder.tcl``). Each chain takes the leaf clusters of its clock from the latest arrival to the earliest, choosing the nearest cluster among those within 10 ps of the latest one left, so that no shift path captures more than about 10 ps after its launch. Release 1.2 stitched by location only and kept 35 ps of hold on every end, which took 11,444 buffers on the scan inputs alone.
 

@@ -32,7 +32,7 @@ All changes are in the variant ``r14`` of each level's flow (``flow/slice_r14.mk
 - The slice's four chains are stitched again after its tree by ``flow/scan/reorder.tcl``, with the window of 10 ps of the top's. Each chain keeps its scan ports and its last register of the stitch by location, next to its ``scan_out`` port. Each chain still holds 859 registers (``make handoff`` describes them).
 - Placement and global route keep 5 ps of hold, and the routed stage of 1.3 (``flow/hold/routed.tcl``) repairs the slice at SS, TT and FF, in the functional mode and then the shift mode, to 10 ps of hold and 5 ps of setup.
 - A leakage recovery stage follows the routed repair at both levels (``flow/power/recover.tcl``, Specification, Hold closure).
-- The top is laid out by the method of 1.3 on the views of the 1.4 slice. The leaf drivers of its corner and port branches are sized, and shallow leaves padded, towards the 90th percentile of their branch (``flow/dione_rop/clock_leaves.tcl``, Specification, Clocking). The port branch aims 5 ps before the mean instead of 15, and the routed stage repairs setup to 40 ps instead of 30.
+- The top is laid out by the method of 1.3 on the views of the 1.4 slice. The leaf drivers of its corner and port branches are sized, and shallow leaves padded, towards the 90th percentile of their branch, within the clock slew limit (``flow/dione_rop/clock_leaves.tcl``, Specification, Clocking). The port branch aims 5 ps before the mean instead of 15, the routed stage repairs setup to 40 ps instead of 30, and ``scan_en`` gets its port buffer before the repair after the tree.
 - The spare stage of 1.2 places the 13 and 36 groups again. On the top its lattice now covered the targets with 37 groups, so a layout that the lattice covers with more groups than the plan loses the group whose removal leaves the smallest largest gap (there 25.4 um).
 
 Runs
@@ -62,20 +62,24 @@ Top F, port lead 0 and leaf target at the 75th percentile: the port registers sp
 
 Top G, leaves judged again from their present arrival in three passes, lead 5 ps: skew 88.3 ps at SS and 73.6 ps at FF, flat setup +31.8 ps, 1,059 hold buffers.
 
-Top H, released, with the recovery stage on both levels: 18,502 SLVT cells to LVT and 27,651 LVT cells to RVT at the top. Skew 82.3 ps at SS and 76.0 ps at FF, flat setup +26.0 ps and hold +6.0 ps at FF, 742 hold buffers.
+Top H, with the recovery stage on both levels: 18,502 SLVT cells to LVT and 27,651 LVT cells to RVT at the top. Skew 82.3 ps at SS and 76.0 ps at FF, flat setup +26.0 ps and hold +6.0 ps at FF, 742 hold buffers. The whole sign-off failed its port buffer check: repair after the tree had left a register's SE pin on the ``scan_en`` port's own net (``1 ports meet logic with no buffer or pad between: scan_en``). The flow's port buffering passes over ``scan_en``, which case analysis holds, so the port now gets its buffer before that repair, as the slice's does.
+
+Top I: the same tree, skew 82.3 and 74.7 ps, 952 hold buffers. The whole sign-off failed the clock slew limit at TT, 103.9 ps against 60 at 4,355 of the 8,612 register clock pins: the leaf sizing had given full leaves BUFx2 drivers to delay them.
+
+Top J, released: no leaf size or pad may take its registers' clock-pin slew over 70 ps at SS (``CLOCK_MAX_SLEW``). The corner branch took 116 pads and 91 resized leaves instead of 11 and 281. Skew 86.8 ps at SS and 77.7 ps at FF, flat setup +35.7 ps, flat hold +11.4 ps at FF, 739 hold buffers. The recovery stage moved 14,162 SLVT cells to LVT and 24,316 LVT cells to RVT. A partial sign-off (clocks, electrical, slack, power, frozen) passed with 205.89 mW, and the whole run followed.
 
 Hold buffers by stage (``make hold-stages``):
 
 .. code-block:: text
 
    stage                      1.2 slice   1.4 slice   1.3 top   1.4 top
-   after the clock tree            1096          49       258       269
-   global route                     163         104       602       473
-   routed, functional mode            -         171       140         0
+   after the clock tree            1096          49       258       222
+   global route                     163         104       602       476
+   routed, functional mode            -         171       140        41
    routed, shift mode                 -           0         0         0
-   kept                            1259         324      1000       742
+   kept                            1259         324      1000       739
 
-Buffers inserted after the tree and taken out at global route are not counted: one at the 1.3 top and eight at the 1.4 top.
+One buffer of the 1.3 top, inserted after the tree and taken out at global route, is not counted.
 
 Results
 -------

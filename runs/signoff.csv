@@ -74,6 +74,25 @@ dione_rop-r13,setup_slack_ns,0.040036
 dione_rop-r13,synth_cells,24796
 dione_rop-r13,timed_endpoints,44838
 dione_rop-r13,wire_length_um,535780
+dione_rop-r14,bench_drain_cycles,1049
+dione_rop-r14,bench_encode_cycles,128
+dione_rop-r14,bench_fragments_per_kcycle,1989
+dione_rop-r14,bench_latency_cycles,10
+dione_rop-r14,bench_reports_waiting_max,4
+dione_rop-r14,bench_slice_quads_per_kcycle,969
+dione_rop-r14,cell_area_um2,5607.23
+dione_rop-r14,core_area_um2,242726
+dione_rop-r14,die_area_um2,244898
+dione_rop-r14,excepted_endpoints,640
+dione_rop-r14,exceptions,5
+dione_rop-r14,hold_slack_ns,0.01083
+dione_rop-r14,max_delays_ns,1
+dione_rop-r14,period_ns,1
+dione_rop-r14,power_mw,205.888
+dione_rop-r14,setup_slack_ns,0.036806
+dione_rop-r14,synth_cells,24796
+dione_rop-r14,timed_endpoints,44838
+dione_rop-r14,wire_length_um,553850
 rop_slice,bench_drain_cycles,1049
 rop_slice,bench_encode_cycles,128
 rop_slice,bench_fragments_per_kcycle,1989
