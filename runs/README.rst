@@ -266,3 +266,113 @@ One row per run that reached a stage worth recording. Slack is at the slow corne
      - not read
      - 0
      - 5,551
+   * - `hold closure, slice <r14.rst>`_ run 1
+     - before ebaf58b (be01b76)
+     - rop_slice-r14
+     - chains stitched again after the tree, 5 ps before routing, SRAM clocks as in 1.2; judged at global route, 545 hold buffers there
+     - not read
+     - not read
+     - not read
+     - 0
+     - not routed
+     - not read
+   * - `hold closure, slice <r14.rst>`_ run 2
+     - ebaf58b (be01b76)
+     - rop_slice-r14
+     - SRAM clocks aimed 20 ps before the mean, routed hold stage at 10 ps, GDS, whole sign-off passed but the record, flat timing failed on scan_out[1]
+     - +32.9
+     - 0
+     - +15.1
+     - 0
+     - 0
+     - 2,140
+   * - `hold closure, slice <r14.rst>`_ run 3
+     - 8ee4b0d (be01b76)
+     - rop_slice-r14
+     - each chain keeps its last register, GDS, whole sign-off failed the power goal (24.696 mW)
+     - +17.4
+     - 0
+     - +12.9
+     - 0
+     - 0
+     - 2,142
+   * - `hold closure, slice <r14.rst>`_ run 4
+     - ae08019 (be01b76)
+     - rop_slice-r14
+     - leakage recovery, GDS, whole sign-off passed
+     - +17.4
+     - 0
+     - +12.8
+     - 0
+     - 0
+     - 2,142
+   * - `hold closure, top <r14.rst>`_ run B
+     - 2091ab4 (be01b76 with ``eco/rtl.patch``)
+     - dione_rop-r14
+     - leaf sizing and pads, GDS, own checks: flat skew 85.6/81.8 ps, flat setup failed
+     - not read
+     - not read
+     - not read
+     - 0
+     - not read
+     - not read
+   * - `hold closure, top <r14.rst>`_ run C
+     - before 99878fd (be01b76 with ``eco/rtl.patch``)
+     - dione_rop-r14
+     - port lead 5 ps, GDS, own checks: flat skew 69.4/76.8 ps, flat setup failed
+     - not read
+     - not read
+     - not read
+     - 0
+     - not read
+     - not read
+   * - `hold closure, top <r14.rst>`_ runs D to F
+     - before 50e4e60 (be01b76 with ``eco/rtl.patch``)
+     - dione_rop-r14
+     - corner pad, then leaf target at the 75th percentile, GDS, own checks: flat skew 117.5, 90.8 and 113.1 ps at SS
+     - not read
+     - not read
+     - not read
+     - 0
+     - not read
+     - not read
+   * - `hold closure, top <r14.rst>`_ run G
+     - 50e4e60 (be01b76 with ``eco/rtl.patch``)
+     - dione_rop-r14
+     - leaves judged again in three passes, GDS, own checks passed: flat skew 88.3/73.6 ps
+     - not read
+     - not read
+     - not read
+     - 0
+     - not read
+     - not read
+   * - `hold closure, top <r14.rst>`_ run H
+     - ae08019 (be01b76 with ``eco/rtl.patch``)
+     - dione_rop-r14
+     - leakage recovery, GDS, whole sign-off failed the port buffer check on scan_en
+     - not read
+     - not read
+     - not read
+     - 0
+     - not read
+     - not read
+   * - `hold closure, top <r14.rst>`_ run I
+     - e470ed5 (be01b76 with ``eco/rtl.patch``)
+     - dione_rop-r14
+     - scan_en port buffer, GDS, whole sign-off failed clock slew at TT (103.9 ps against 60)
+     - not read
+     - not read
+     - not read
+     - 0
+     - not read
+     - not read
+   * - `hold closure, top <r14.rst>`_ run J
+     - 32ae817 (be01b76 with ``eco/rtl.patch``)
+     - dione_rop-r14
+     - leaf sizing within the clock slew limit, GDS, whole sign-off passed
+     - +36.8
+     - 0
+     - +10.8
+     - 0
+     - 0
+     - 5,607

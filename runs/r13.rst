@@ -164,6 +164,11 @@ Port capture registers against the budgets' reference (sign-off extraction, ps, 
         binner    1.2  latest -4.6       1.3  latest -11.2
         AXI       1.2  latest -8.0       1.3  latest -11.3
 
+Hold buffers by stage
+---------------------
+
+``make hold-stages`` lists the hold buffers of each stage database by name and counts each kept buffer at the stage that first holds it. Of the 1,000 hold buffers of the 1.3 top, 258 were inserted after the clock tree, 602 at global route and 140 by the routed repair in the functional mode, and the shift mode added none. One buffer inserted after the tree (``hold8747``) was taken out at global route. The 11,818 of the 1.2 top came 7,204 from the tree stage and 4,614 from global route, and the 1,259 of the 1.2 slice 1,096 and 163.
+
 Not done
 --------
 

@@ -84,7 +84,131 @@ One buffer of the 1.3 top, inserted after the tree and taken out at global route
 Results
 -------
 
-TBD
+Figures of the whole sign-off runs of ``rop_slice-eco2`` and ``dione_rop-r13`` (the 1.3 release build) and of ``rop_slice-r14`` and ``dione_rop-r14`` (``SIGNOFF PASS rop_slice-r14: 29 passed`` and ``SIGNOFF PASS dione_rop-r14: 30 passed``, recorded in ``runs/signoff.csv``), written by ``make r14-table`` (``scripts/release_table.py``). The cells of layout are counted by their instance names in the hand-off DEF. The DRC sample is the sign-off command's default, the same windows in both releases of a level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.2 slice
+     - 1.4 slice
+     - 1.3 top
+     - 1.4 top
+   * - placed cells (no taps, fillers or decaps)
+     - 12,134
+     - 11,211
+     - 32,664
+     - 32,999
+   * - cells of layout: hold repair
+     - 1,259
+     - 324
+     - 1,000
+     - 739
+   * - cells of layout: setup repair
+     - 556
+     - 532
+     - 5,580
+     - 5,954
+   * - cells of layout: clock tree
+     - 162
+     - 162
+     - 558
+     - 702
+   * - cells of layout: port buffers
+     - 138
+     - 138
+     - 463
+     - 472
+   * - cells of layout: slew, capacitance and fanout repair
+     - 0
+     - 0
+     - 138
+     - 183
+   * - cells of layout: spares
+     - 182
+     - 182
+     - 504
+     - 504
+   * - cell area, um2
+     - 2,218.64
+     - 2,142.09
+     - 5,551.07
+     - 5,607.23
+   * - power, mW
+     - 24.687
+     - 24.688
+     - 205.896
+     - 205.888
+   * - power without the blocks and SRAMs inside, mW
+     - 1.378
+     - 1.378
+     - 8.396
+     - 8.385
+   * - leakage, clock power, mW
+     - 0.561, 0.594
+     - 0.571, 0.598
+     - 0.431, 2.065
+     - 0.351, 2.202
+   * - setup, func, SS / TT / FF, ps
+     - +14.0 / +62.9 / +88.3
+     - +17.4 / +68.7 / +91.1
+     - +40.0 / +168.9 / +232.1
+     - +36.8 / +154.4 / +204.4
+   * - setup, shift, SS / TT / FF, ps
+     - +4180.9 / +4444.4 / +4585.1
+     - +4177.3 / +4440.7 / +4579.3
+     - +786.8 / +860.8 / +900.1
+     - +811.0 / +877.5 / +911.7
+   * - hold, func, SS / TT / FF, ps
+     - +39.9 / +24.0 / +11.4
+     - +32.5 / +19.4 / +12.8
+     - +22.6 / +16.6 / +11.0
+     - +23.7 / +17.3 / +10.8
+   * - hold, shift, SS / TT / FF, ps
+     - +39.9 / +24.0 / +11.4
+     - +32.5 / +19.4 / +12.8
+     - +22.6 / +16.6 / +11.0
+     - +23.7 / +17.3 / +10.8
+   * - clock skew, port skew (sign-off), ps
+     - 18.2, 11.2
+     - 19.9, 12.2
+     - 87.9, 47.7
+     - 83.5, 53.2
+   * - static IR drop, worst net
+     - 0.369%
+     - 0.369%
+     - 1.505%
+     - 1.506%
+   * - wire length um, vias
+     - 87,635, 135,215
+     - 88,193, 130,139
+     - 535,780, 415,240
+     - 553,850, 464,799
+   * - DRC windows judged, markers
+     - 36 of 80, 0
+     - 36 of 80, 0
+     - 497 of 2484, 0
+     - 497 of 2484, 0
+
+The own checks (``make r14-checks``) passed on both 1.4 layouts:
+
+.. code-block:: text
+
+   figure                                   1.2 slice / 1.3 top     1.4
+   flat setup, SS / FF                      +31.0 / +202.2 ps       +35.7 / +204.5 ps
+   flat hold, SS / FF                       +22.5 / +11.6 ps        +23.9 / +11.4 ps
+   skew over the die, flat, SS / FF         97.6 / 73.0 ps          86.8 / 77.7 ps   (target 90, limit 100)
+   insertion delay, flat, latest at SS      546.6 ps                526.6 ps
+   SLVT share, top / slice / die            -                       5.1% / 1.7% / 2.6%
+   hold buffers, slice / top                1,259 / 1,000           324 / 739
+   spare check, slice / top                 pass / pass             pass / pass
+   scan shift, four-state reset, bumps      pass                    pass
+
+The slice gained 3.4 ps of setup at SS. Its worst path is ``gpu_rst_n`` into ``rst_n`` in both releases, and in 1.4 it holds a delay cell that the routed stage put there for the 10 ps of hold. The top lost 3.2 ps at SS against 1.3, less than the 10 ps that would need explaining. The first path of its SS setup report runs from ``u_cfg_cdc.status_hold[23]`` to ``u_cfg_cdc.fab_tile_count[4]``, a bounded path across the clock crossing, where 1.3's ran from ``u_cfg_cdc.config_hold[97]`` to ``u_cfg_cdc.cfg_clear_color[12]``. Its power outside the slices fell by 11 uW (leakage 0.431 to 0.351 mW) while its clock power rose from 2.065 to 2.202 mW with the pads of the leaf balancing. The slice's power rose by 1 uW, with its leakage 0.561 to 0.571 mW: the SRAM clock buffers and the restitched chains add wire that switches, and the recovery stage took back what it could.
+
+Flat, against the mean of the top's registers, the port capture registers lie from 32.6 ps before to 4.9 ps after it at SS and from 20.1 ps before to 1.9 ps after it at FF, within the Specification's tolerance of 50 ps before and 15 ps after. The die's earliest register at SS is a clock-gated corner register (444.8 ps) and its latest one of the write packer's FIFO entries (526.6 ps), the tail of the gated corner registers, whose routed spread is about twice the estimate on which the leaves were balanced.
+
+On the views of 1.4 the hand-off's port form puts the slice's models within 0.8 ps of the flat design on ``gpu_rst_n`` and ``scan_in`` at SS, TT and FF (``make r14-handoff-compare``, Integration notes).
 
 Not done
 --------
