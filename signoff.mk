@@ -5,8 +5,10 @@
 # again. The sign-off command judges each, and the project's own checks run on
 # the routed layouts of every release. The judgements run side by side, each
 # top after the slice that it holds, and a clean run takes about two hours.
-SIGNOFF_JOBS ?= 3
-SIGNOFF_PARALLEL ?= 5
+# A top's run holds up to 10 GB, and five at once ran out of the machine's
+# 47 GB, so three run at a time.
+SIGNOFF_JOBS ?= 4
+SIGNOFF_PARALLEL ?= 3
 SIGNOFF_OUT := $(BUILD)/signoff
 SIGNOFF_LEVELS = rop_slice dione_rop $(ECO_NAME) $(SLICE_ECO2_NAME) $(TOP_ECO2_NAME) $(R13_NAME) \
   $(SLICE_R14_NAME) $(R14_NAME)
