@@ -201,7 +201,7 @@ The own checks (``make r14-checks``) passed on both 1.4 layouts:
    insertion delay, flat, latest at SS      546.6 ps                526.6 ps
    SLVT share, top / slice / die            -                       5.1% / 1.7% / 2.6%
    hold buffers, slice / top                1,259 / 1,000           324 / 739
-   spare check, slice / top                 pass / pass             pass / pass
+   spare check, worst reach, slice / top    17.8 / 27.6 um          17.6 / 27.4 um   (limits 20 / 30)
    scan shift, four-state reset, bumps      pass                    pass
 
 The slice gained 3.4 ps of setup at SS. Its worst path is ``gpu_rst_n`` into ``rst_n`` in both releases, and in 1.4 it holds a delay cell that the routed stage put there for the 10 ps of hold. The top lost 3.2 ps at SS against 1.3, less than the 10 ps that would need explaining. The first path of its SS setup report runs from ``u_cfg_cdc.status_hold[23]`` to ``u_cfg_cdc.fab_tile_count[4]``, a bounded path across the clock crossing, where 1.3's ran from ``u_cfg_cdc.config_hold[97]`` to ``u_cfg_cdc.cfg_clear_color[12]``. Its power outside the slices fell by 11 uW (leakage 0.431 to 0.351 mW) while its clock power rose from 2.065 to 2.202 mW with the pads of the leaf balancing. The slice's power rose by 1 uW, with its leakage 0.561 to 0.571 mW: the SRAM clock buffers and the restitched chains add wire that switches, and the recovery stage took back what it could.

@@ -262,3 +262,10 @@ Not run
 - The DRC sample of 1.3 leaves 424 of the top's 1,014 windows over its outline unjudged, among them those of spare groups 5, 9 and 16 and part of groups 3 and 32.
 - The power check reads leakage at its default corner (TT). The spares' leakage at SS was not computed.
 - No ``[[fault]]`` is planted.
+
+Release 1.4
+-----------
+
+Release 1.4 lays both levels out again, the slice with its hold closed at its cause and the top on it with its clock branches balanced leaf by leaf (``runs/r14.rst``). A first run of ``make signoff`` from a fresh clone of 8f987e7 ran five judgements at a time, and after 42 minutes the kernel killed the run of ``dione_rop-eco1`` for memory (``Out of memory: Killed process ... anon-rss:7169440kB``), 230 s into it. That run was stopped. Its builds had already rebuilt the DEF files of 1.0 to 1.3 equal to those of the 1.3 release byte for byte, and those of 1.4 equal to the working build's. ``make signoff`` now runs three judgements at a time at four threads each.
+
+The second run, from a fresh clone of f7302f3 with an empty build folder and an empty home, started at 08:52 UTC. Its builds took 13 minutes, and its DEF files of 1.0 to 1.3 again equal those of the 1.3 release byte for byte, and those of 1.4 those of the layouts that the whole runs of ``runs/r14.rst`` judged.
