@@ -269,3 +269,8 @@ Release 1.4
 Release 1.4 lays both levels out again, the slice with its hold closed at its cause and the top on it with its clock branches balanced leaf by leaf (``runs/r14.rst``). A first run of ``make signoff`` from a fresh clone of 8f987e7 ran five judgements at a time, and after 42 minutes the kernel killed the run of ``dione_rop-eco1`` for memory (``Out of memory: Killed process ... anon-rss:7169440kB``), 230 s into it. That run was stopped. Its builds had already rebuilt the DEF files of 1.0 to 1.3 equal to those of the 1.3 release byte for byte, and those of 1.4 equal to the working build's. ``make signoff`` now runs three judgements at a time at four threads each.
 
 The second run, from a fresh clone of f7302f3 with an empty build folder and an empty home, started at 08:52 UTC. Its builds took 13 minutes, and its DEF files of 1.0 to 1.3 again equal those of the 1.3 release byte for byte, and those of 1.4 those of the layouts that the whole runs of ``runs/r14.rst`` judged.
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+In the same clone, once the judgements of 1.0 to 1.2 had ended, ``make handoff`` wrote the views of releases 1.0 to 1.4 in 632 s. Every SDC readback printed no warning, among them the six port-form files of the 1.4 top (``dione_rop.func.slow.sdc`` to ``dione_rop.shift.fast.sdc``: 2 clocks, 231 inputs, 267 outputs, 990 and 992 budgets), and every scan chain description matched the scan shift simulation of its release (``scan description: PASS rop_slice, 4 chains, 3436 flip-flops as flushed`` and ``scan description: PASS dione_rop, 6 chains, 36092 flip-flops as flushed``, ten times). ``build/handoff-1.4`` holds both 1.4 levels with their lists of spares (182 and 504). The views are not committed.
