@@ -268,7 +268,22 @@ Release 1.4
 
 Release 1.4 lays both levels out again, the slice with its hold closed at its cause and the top on it with its clock branches balanced leaf by leaf (``runs/r14.rst``). A first run of ``make signoff`` from a fresh clone of 8f987e7 ran five judgements at a time, and after 42 minutes the kernel killed the run of ``dione_rop-eco1`` for memory (``Out of memory: Killed process ... anon-rss:7169440kB``), 230 s into it. That run was stopped. Its builds had already rebuilt the DEF files of 1.0 to 1.3 equal to those of the 1.3 release byte for byte, and those of 1.4 equal to the working build's. ``make signoff`` now runs three judgements at a time at four threads each.
 
-The second run, from a fresh clone of f7302f3 with an empty build folder and an empty home, started at 08:52 UTC. Its builds took 13 minutes, and its DEF files of 1.0 to 1.3 again equal those of the 1.3 release byte for byte, and those of 1.4 those of the layouts that the whole runs of ``runs/r14.rst`` judged.
+The second run, from a fresh clone of f7302f3 with an empty build folder and an empty home, passed:
+
+.. code-block:: text
+
+   make signoff (08:52 to 12:05 UTC, 3 h 12 min 47 s)
+   SIGNOFF PASS rop_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS rop_slice-eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS rop_slice-r14: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS dione_rop: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS dione_rop-eco1: 31 passed; not applicable: antenna, rebuilt, faults
+   SIGNOFF PASS dione_rop-eco2: 31 passed; not applicable: antenna, rebuilt, faults
+   SIGNOFF PASS dione_rop-r14: 31 passed; not applicable: antenna, rebuilt, faults
+   SIGNOFF PASS dione_rop-r13: 31 passed; not applicable: antenna, rebuilt, faults
+   signoff: passed rop_slice dione_rop dione_rop-eco1 rop_slice-eco2 dione_rop-eco2 dione_rop-r13 rop_slice-r14 dione_rop-r14 checks, not signed off nothing
+
+The builds of every layout took 13 minutes and the own checks 17 beside the judgements. The three slice runs took 18 to 19 minutes together, and the tops, three at a time, 58 to 80 minutes each, the DRC sample and the mutants taking most of it. The DEF files of 1.0 to 1.3 equal those of the 1.3 release byte for byte (``rop_slice``, its floorplan, ``dione_rop``, ``dione_rop-eco1``, ``rop_slice-eco2``, ``dione_rop-eco2`` and ``dione_rop-r13``), and those of 1.4 those of the layouts that the whole runs of ``runs/r14.rst`` judged. The 1.4 slice's LEF and pin order equal those of 1.2 byte for byte. The own checks passed on the layouts of every release, on 1.4 with the figures of ``runs/r14.rst`` (skew 86.8 ps at SS against 90, ``HOLD BUFFERS PASS rop_slice: 324 of at most 400`` and ``HOLD BUFFERS PASS dione_rop: 739 of at most 1500``).
 
 Hand-off views
 ~~~~~~~~~~~~~~
