@@ -283,7 +283,7 @@ The second run, from a fresh clone of f7302f3 with an empty build folder and an 
    SIGNOFF PASS dione_rop-r13: 31 passed; not applicable: antenna, rebuilt, faults
    signoff: passed rop_slice dione_rop dione_rop-eco1 rop_slice-eco2 dione_rop-eco2 dione_rop-r13 rop_slice-r14 dione_rop-r14 checks, not signed off nothing
 
-The builds of every layout took 13 minutes and the own checks 17 beside the judgements. The three slice runs took 18 to 19 minutes together, and the tops, three at a time, 58 to 80 minutes each, the DRC sample and the mutants taking most of it. The DEF files of 1.0 to 1.3 equal those of the 1.3 release byte for byte (``rop_slice``, its floorplan, ``dione_rop``, ``dione_rop-eco1``, ``rop_slice-eco2``, ``dione_rop-eco2`` and ``dione_rop-r13``), and those of 1.4 those of the layouts that the whole runs of ``runs/r14.rst`` judged. The 1.4 slice's LEF and pin order equal those of 1.2 byte for byte. The own checks passed on the layouts of every release, on 1.4 with the figures of ``runs/r14.rst`` (skew 86.8 ps at SS against 90, ``HOLD BUFFERS PASS rop_slice: 324 of at most 400`` and ``HOLD BUFFERS PASS dione_rop: 739 of at most 1500``).
+The builds of every layout took 13 minutes. The three slice runs took 19 minutes side by side, the own checks 19 minutes, and the tops, three at a time, 78 to 83 minutes each, the mutants and the DRC sample taking most of it. The DEF files of 1.0 to 1.3 equal those of the 1.3 release byte for byte (``rop_slice``, its floorplan, ``dione_rop``, ``dione_rop-eco1``, ``rop_slice-eco2``, ``dione_rop-eco2`` and ``dione_rop-r13``), and those of 1.4 those of the layouts that the whole runs of ``runs/r14.rst`` judged. The 1.4 slice's LEF and pin order equal those of 1.2 byte for byte. The own checks passed on the layouts of every release, on 1.4 with the figures of ``runs/r14.rst`` (skew 86.8 ps at SS against 90, ``HOLD BUFFERS PASS rop_slice: 324 of at most 400`` and ``HOLD BUFFERS PASS dione_rop: 739 of at most 1500``).
 
 Hand-off views
 ~~~~~~~~~~~~~~
