@@ -84,7 +84,7 @@ One buffer of the 1.3 top, inserted after the tree and taken out at global route
 Results
 -------
 
-Figures of the whole sign-off runs of ``rop_slice-eco2`` and ``dione_rop-r13`` (the 1.3 release build) and of ``rop_slice-r14`` and ``dione_rop-r14`` (``SIGNOFF PASS rop_slice-r14: 29 passed`` and ``SIGNOFF PASS dione_rop-r14: 30 passed``, recorded in ``runs/signoff.csv``), written by ``make r14-table`` (``scripts/release_table.py``). The cells of layout are counted by their instance names in the hand-off DEF. The DRC sample is the sign-off command's default, the same windows in both releases of a level.
+Figures of the whole sign-off runs of ``rop_slice-eco2`` and ``dione_rop-r13`` (the 1.3 release build) and of ``rop_slice-r14`` and ``dione_rop-r14`` (``SIGNOFF PASS rop_slice-r14: 29 passed`` and ``SIGNOFF PASS dione_rop-r14: 30 passed``, recorded in ``runs/signoff.csv``), written by ``make r14-table`` (``scripts/release_table.py``). The same rule in the release clone of f7302f3, on the runs of ``make signoff`` there, wrote the same table. The cells of layout are counted by their instance names in the hand-off DEF. The DRC sample is the sign-off command's default, the same windows in both releases of a level.
 
 .. list-table::
    :header-rows: 1
