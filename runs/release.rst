@@ -285,7 +285,26 @@ The second run, from a fresh clone of f7302f3 with an empty build folder and an 
 
 The builds of every layout took 13 minutes. The three slice runs took 19 minutes side by side, the own checks 19 minutes, and the tops, three at a time, 78 to 83 minutes each, the mutants and the DRC sample taking most of it. The DEF files of 1.0 to 1.3 equal those of the 1.3 release byte for byte (``rop_slice``, its floorplan, ``dione_rop``, ``dione_rop-eco1``, ``rop_slice-eco2``, ``dione_rop-eco2`` and ``dione_rop-r13``), and those of 1.4 those of the layouts that the whole runs of ``runs/r14.rst`` judged. The 1.4 slice's LEF and pin order equal those of 1.2 byte for byte. The own checks passed on the layouts of every release, on 1.4 with the figures of ``runs/r14.rst`` (skew 86.8 ps at SS against 90, ``HOLD BUFFERS PASS rop_slice: 324 of at most 400`` and ``HOLD BUFFERS PASS dione_rop: 739 of at most 1500``).
 
+The sign-off command then judged both 1.4 configurations again with the release bars, in the same clone and on the same build, one after the other:
+
+.. code-block:: text
+
+   signoff run signoff/rop_slice-r14.toml --release -j 14 --out build/signoff/release-rop_slice-r14
+   SIGNOFF PASS rop_slice-r14: 30 passed; not applicable: antenna, rebuilt, levels, faults   (441 s)
+   signoff run signoff/dione_rop-r14.toml --release -j 14 --out build/signoff/release-dione_rop-r14
+   SIGNOFF PASS dione_rop-r14: 31 passed; not applicable: antenna, rebuilt, faults             (1474 s)
+
+Both reports hold ``"release": true``.
+
 Hand-off views
 ~~~~~~~~~~~~~~
 
-In the same clone, once the judgements of 1.0 to 1.2 had ended, ``make handoff`` wrote the views of releases 1.0 to 1.4 in 632 s. Every SDC readback printed no warning, among them the six port-form files of the 1.4 top (``dione_rop.func.slow.sdc`` to ``dione_rop.shift.fast.sdc``: 2 clocks, 231 inputs, 267 outputs, 990 and 992 budgets), and every scan chain description matched the scan shift simulation of its release (``scan description: PASS rop_slice, 4 chains, 3436 flip-flops as flushed`` and ``scan description: PASS dione_rop, 6 chains, 36092 flip-flops as flushed``, ten times). ``build/handoff-1.4`` holds both 1.4 levels with their lists of spares (182 and 504). The views are not committed.
+In the same clone, while the tops of 1.3 and 1.4 were being judged, ``make handoff`` wrote the views of releases 1.0 to 1.4 in 632 s. Every SDC readback printed no warning, among them the six port-form files of the 1.4 top (``dione_rop.func.slow.sdc`` to ``dione_rop.shift.fast.sdc``: 2 clocks, 231 inputs, 267 outputs, 990 and 992 budgets), and every scan chain description matched the scan shift simulation of its release (``scan description: PASS rop_slice, 4 chains, 3436 flip-flops as flushed`` and ``scan description: PASS dione_rop, 6 chains, 36092 flip-flops as flushed``, ten times). ``build/handoff-1.4`` holds both 1.4 levels with their lists of spares (182 and 504). The views are not committed.
+
+Not run
+~~~~~~~
+
+- The DRC sample of the 1.4 layouts is the sign-off command's default (36 of the slice's 80 windows, 497 of the top's 2,484); no further draw was made, so the spare groups of 1.4 were not mapped against judged windows.
+- The top's branches are balanced on placement estimates. The routed spread is about twice that, and the die's flat skew at SS is 86.8 ps against the 90 ps target.
+- The ``fab_clk`` registers that capture from the AHB-Lite ports are not on a branch of their own.
+- The power check reads leakage at its default corner (TT). No ``[[fault]]`` is planted.
