@@ -45,11 +45,12 @@ budget input $fab_outside 1100 [get_ports fab_rst_n]
 # configuration crossings
 # cfg_cdc sends whole held words under a four-phase request and acknowledge through two-stage synchronizers, and
 # the receiving side takes a word at least one of its own periods after the request arrives. Every path across
-# is bounded by one gpu_clk period, the shorter of the two.
-set_max_delay -ignore_clock_latency -from [all_registers -clock fab_clk] -to [all_registers -clock gpu_clk] 1000
+# is bounded by one functional gpu_clk period of the speed grade, the shorter of the two, in both modes.
+set crossing_bound [expr {[info exists ::env(GPU_PERIOD_PS)] ? $::env(GPU_PERIOD_PS) : 1000}]
+set_max_delay -ignore_clock_latency -from [all_registers -clock fab_clk] -to [all_registers -clock gpu_clk] $crossing_bound
 # no hold check across the two asynchronous clocks, the bound above limits these paths
 set_false_path -hold -from [all_registers -clock fab_clk] -to [all_registers -clock gpu_clk]
 # status words and the acknowledge come back under the same handshake, with the same bound
-set_max_delay -ignore_clock_latency -from [all_registers -clock gpu_clk] -to [all_registers -clock fab_clk] 1000
+set_max_delay -ignore_clock_latency -from [all_registers -clock gpu_clk] -to [all_registers -clock fab_clk] $crossing_bound
 # no hold check across the two asynchronous clocks, the bound above limits these paths
 set_false_path -hold -from [all_registers -clock gpu_clk] -to [all_registers -clock fab_clk]

@@ -31,8 +31,10 @@ budget input $gpu_outside 550 [get_ports {dn_*}]
 budget output $gpu_outside 550 [get_ports {up_*}]
 
 # reset
-# The top spreads gpu_rst_n from its port to all eight slices, so the slice keeps only 200 ps for the register beside its pin.
-budget input $gpu_outside 800 [get_ports gpu_rst_n]
+# The top spreads gpu_rst_n from its port to all eight slices, so the slice keeps only 200 ps of the functional
+# period of the speed grade for the register beside its pin, in both modes.
+set reset_budget [expr {([info exists ::env(GPU_PERIOD_PS)] ? $::env(GPU_PERIOD_PS) : 1000) - 200}]
+budget input $gpu_outside $reset_budget [get_ports gpu_rst_n]
 
 # scan chains
 budget input $gpu_outside 550 [get_ports {scan_in*}]
