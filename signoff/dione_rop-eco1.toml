@@ -1,4 +1,4 @@
-include = ["signoff/dione_rop.limits.toml", "signoff/dione_rop.common.toml", "signoff/dione_rop.bumps.toml"]
+include = ["signoff/dione_rop.limits.toml", "signoff/dione_rop.common.toml", "signoff/dione_rop.g10.toml", "signoff/dione_rop.bumps.toml"]
 name = "dione_rop-eco1"
 design = "eco/dione_rop-eco1.json"
 

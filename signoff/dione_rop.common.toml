@@ -5,15 +5,6 @@ patience = 2
 name = "fakeram7_256x32"
 model = ["tb/model/bank_probe_pkg.sv", "tb/model/fakeram7_256x32.sv"]
 
-# modes
-[[mode]]
-name = "func"
-sdc = ["constraints/dione_rop.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/dione_rop.shift.sdc"]
-
 # shift keeps the functional port budgets
 [[timing.port]]
 name = "frag*"

@@ -1,4 +1,4 @@
-include = ["signoff/rop_slice.limits.toml", "signoff/rop_slice.common.toml"]
+include = ["signoff/rop_slice.limits.toml", "signoff/rop_slice.common.toml", "signoff/rop_slice.g10.toml"]
 name = "rop_slice-eco2"
 
 # release 1.2: spare-cell groups on the routed 1.0 slice, from make slice-eco2-views

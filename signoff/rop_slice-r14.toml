@@ -1,4 +1,4 @@
-include = ["signoff/rop_slice.limits.toml", "signoff/rop_slice.common.toml"]
+include = ["signoff/rop_slice.limits.toml", "signoff/rop_slice.common.toml", "signoff/rop_slice.g10.toml"]
 name = "rop_slice-r14"
 
 # release 1.4: the slice laid out again from its synthesis, from make slice-r14-views

@@ -1,17 +1,6 @@
-design = "designs/rop_slice.json"
-
 [[macro]]
 name = "fakeram7_256x32"
 model = ["tb/model/bank_probe_pkg.sv", "tb/model/fakeram7_256x32.sv"]
-
-# modes
-[[mode]]
-name = "func"
-sdc = ["constraints/rop_slice.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/rop_slice.shift.sdc"]
 
 # slice link: 550 ps of each cycle lie outside the slice, on the leg
 [[timing.port]]
@@ -21,11 +10,6 @@ input_ns = [0.0, 0.55]
 [[timing.port]]
 name = "up_*"
 output_ns = [0.0, 0.55]
-
-# reset: the top's port budget plus the wire along the leg
-[[timing.port]]
-name = "gpu_rst_n"
-input_ns = [0.0, 0.8]
 
 [[timing.port]]
 name = "scan_in*"

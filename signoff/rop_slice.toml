@@ -1,4 +1,4 @@
-include = ["signoff/rop_slice.limits.toml", "signoff/rop_slice.common.toml"]
+include = ["signoff/rop_slice.limits.toml", "signoff/rop_slice.common.toml", "signoff/rop_slice.g10.toml"]
 
 # routed slice, from make slice-views
 [files]
