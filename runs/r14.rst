@@ -199,12 +199,12 @@ The own checks (``make r14-checks``) passed on both 1.4 layouts:
    flat hold, SS / FF                       +22.5 / +11.6 ps        +23.9 / +11.4 ps
    skew over the die, flat, SS / FF         97.6 / 73.0 ps          86.8 / 77.7 ps   (target 90, limit 100)
    insertion delay, flat, latest at SS      546.6 ps                526.6 ps
-   SLVT share, top / slice / die            -                       5.1% / 1.7% / 2.6%
+   SLVT share, top / slice / die            -                       8.2% / 1.7% / 3.4%
    hold buffers, slice / top                1,259 / 1,000           324 / 739
    spare check, worst reach, slice / top    17.8 / 27.6 um          17.6 / 27.4 um   (limits 20 / 30)
    scan shift, four-state reset, bumps      pass                    pass
 
-The slice gained 3.4 ps of setup at SS. Its worst path is ``gpu_rst_n`` into ``rst_n`` in both releases, and in 1.4 it holds a delay cell that the routed stage put there for the 10 ps of hold. The top lost 3.2 ps at SS against 1.3, less than the 10 ps that would need explaining. The first path of its SS setup report runs from ``u_cfg_cdc.status_hold[23]`` to ``u_cfg_cdc.fab_tile_count[4]``, a bounded path across the clock crossing, where 1.3's ran from ``u_cfg_cdc.config_hold[97]`` to ``u_cfg_cdc.cfg_clear_color[12]``. Its power outside the slices fell by 11 uW (leakage 0.431 to 0.351 mW) while its clock power rose from 2.065 to 2.202 mW with the pads of the leaf balancing. The slice's power rose by 1 uW, with its leakage 0.561 to 0.571 mW: the SRAM clock buffers and the restitched chains add wire that switches, and the recovery stage took back what it could.
+The slice gained 3.4 ps of setup at SS. Its worst path is ``gpu_rst_n`` into ``rst_n`` in both releases, and in 1.4 it holds a delay cell that the routed stage put there for the 10 ps of hold. The top lost 3.2 ps at SS against 1.3, less than the 10 ps that would need explaining. The first path of its SS setup report runs from ``u_cfg_cdc.status_hold[23]`` to ``u_cfg_cdc.fab_tile_count[4]``, a bounded path across the clock crossing, where 1.3's ran from ``u_cfg_cdc.config_hold[97]`` to ``u_cfg_cdc.cfg_clear_color[12]``. Its power outside the slices fell by 11 uW (leakage 0.431 to 0.351 mW) while its clock power rose from 2.065 to 2.202 mW with the pads of the leaf balancing. The slice's power rose by 1 uW, and its leakage from 0.561 to 0.571 mW. The account of the threshold-voltage mix by stage (Threshold-voltage mix and leakage by stage) places the whole rise of leakage in the slice's SLVT cells, 188 against 33 in 1.2, which leak 11.7 uW more, while the 935 hold buffers fewer save 1.3 uW. Both slices leave placement with the same 240 SLVT cells. The repair after the tree took 222 of them out in 1.2 and 42 in 1.4, and the recovery stage moves LVT cells only. Of the 1,847 cells that it moved, 1,261 are fill and decap cells, so 586 logic cells went from LVT to RVT.
 
 Flat, against the mean of the top's registers, the port capture registers lie from 32.6 ps before to 4.9 ps after it at SS and from 20.1 ps before to 1.9 ps after it at FF, within the Specification's tolerance of 50 ps before and 15 ps after. The die's earliest register at SS is a clock-gated corner register (444.8 ps) and its latest one of the write packer's FIFO entries (526.6 ps), the tail of the gated corner registers, whose routed spread is about twice the estimate on which the leaves were balanced.
 
