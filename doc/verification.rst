@@ -102,6 +102,30 @@ The testbench of release 1.1 is the released one with ``eco/tb.patch`` applied t
 
 Every run of the 1.1 testbench also fails when a descriptor is taken while two or more done reports wait. On the 1.0 RTL the three E1 parts fail (22 checks each in the simulator) and the others pass. ``+reports_bound=2`` and ``+status_strict=1`` fail on both RTLs, which shows the 1.0 text of the Interface chapter failing. ``runs/eco1.rst`` quotes the failures.
 
+Runs outside the sign-off bench
+-------------------------------
+
+Two runs of the 1.1 testbench reach cases that no run of the sign-off bench reaches. The 1.1 bench already holds the twelve runs that the sign-off command allows, so these two stand in ``eco/dione_rop-review.json``. ``make review-bench`` runs them in the simulator with the SRAM model of the 1.1 sign-off configuration and fails when either fails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - content
+     - judged by
+   * - ``busy_slice``
+     - for each slice in turn, four of its blocks made FINE, then 20 eight-step commands and 10 fragments that write nothing (no coverage, mask 0, rate 7, coverage outside the footprint) offered on both ports in every cycle, then 10 more commands and, once the last of them has left the queue, 32 fragments that write nothing on both ports
+     - ready in every cycle against the fill of the queues, both ports' ready equal, the queue of every slice holding 3 entries after both ports wrote into it with a fragment that writes nothing queued, ready low on both ports for every slice, the slice's bank writes against its commands, and the tile against the model
+   * - ``captured_tile``
+     - three tiles whose blocks are constant over FINE quads, each block written by four fragments of four steps, and the next tile's 2,048 fragments offered at 1.5 a cycle while a tile is classified
+     - the bank reads of every slice while it encodes the first two tiles equal to one classification pass, the first read of every slice within 100 cycles of the tile end, and every tile against the model
+
+The testbench follows the queue that each taken fragment enters. A queue loses at most one entry a cycle, from its head. A fragment that writes no pixel leaves as soon as it is at the head, and a block command only with a credit of its slice. A credit returns as the command enters the slice's lookup register, which happens one edge after the command was sent or at the edge of the last bank write of the command ahead, and it can be spent two edges later. The last bank write of each command is seen on the SRAM models. From these fills, ready must be low in the cycle after an edge that leaves 3 or more entries in any queue and high otherwise, as the Top level section of the Specification states.
+
+In ``captured_tile`` the next tile's writes take three bank cycles in four, so a slice classifies a block in about 16 cycles and the packer takes each block as soon as its mode is known. Every block then finds a holding slot, no second pass is made, and the encoder leaves its wait for the end of capture only when the last word of block 31 is sent. Each tile after such a buffer must still be classified and drained. The third tile is classified with no competing writes and takes the second pass as usual.
+
+Both runs pass on the 1.1 RTL. Each fails on a copy of the RTL with the condition that it covers changed, where the twelve runs of the sign-off bench pass in three of the four copies. ``runs/k4.rst`` gives the figures and the failure lines.
+
 Known weaknesses
 ----------------
 
@@ -114,7 +138,10 @@ Known weaknesses
 - ``STATUS``, ``TILE_COUNT`` and ``ERROR`` are read only while traffic is quiet, and during a long ``gpu_rst_n`` by ``status_gpu_reset``. An ``err_clear`` racing a new error is not tested.
 - Nothing checks that no transfer is taken before the first copy after ``gpu_rst_n``.
 - The fabric reset sweep writes the same configuration back, so only a mix of old and reset values would be caught.
-- Latency is checked with nothing else running, and the ports' rule of two free entries in every queue is not checked directly.
+- Latency is checked with nothing else running. The ports' rule of two free entries in every queue is checked cycle by cycle only by ``busy_slice``, which is not in the sign-off bench.
 - The AXI slave model answers in order and ``axi_bid`` is not checked.
-- Fragments that write no pixel are streamed on one port at a time. Both ports sending them into one busy slice at once are not checked.
+- In the sign-off bench, fragments that write no pixel are streamed on one port at a time, and behind a slice that has a credit again by then. The ``directed`` run therefore passes on an RTL in which they wait for a credit. Both ports sending them into one busy slice at once are checked only by ``busy_slice``.
+- No run of the sign-off bench classifies a buffer in which every block found a holding slot. Only ``captured_tile`` does.
+- ``busy_slice`` and ``captured_tile`` are not in the sign-off bench, so the mutant and coverage checks do not count them.
+- ``busy_slice`` predicts ready from the slice's credit timing, a credit usable two edges after its command enters the lookup register. A slice that returned its credits later would still meet the Interface chapter but would fail the run.
 - Scan is not exercised by the testbench. The scan shift simulation (``make check-scan``) and the four-state reset simulation (``make check-reset-x``) are separate.
