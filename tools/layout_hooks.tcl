@@ -22,3 +22,14 @@ proc repair_routed {hold_margin setup_margin rules} {
 proc extract_routed {rules} {
   extract_parasitics -for_timing -ext_model_file $rules
 }
+
+# Setup repair prices area against period, and stops where a step is not
+# worth its area though ends still miss. A layout that names a lower price
+# in REPAIR_AREA_PER_PERIOD (percent of area that 1 % of period is worth)
+# goes on, and closes the ends that are within reach. At that price repair
+# took out two input port buffers, which sign-off asks for, so they are kept.
+proc repair_prices {} {
+  if {[info exists ::env(REPAIR_AREA_PER_PERIOD)]} {
+    set_opt_config -area_per_period $::env(REPAIR_AREA_PER_PERIOD) -close_reachable 1 -keep_port_buffers 1
+  }
+}
