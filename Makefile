@@ -27,13 +27,17 @@ include flow/handoff.mk
 include eco/eco.mk
 include scripts/bumps.mk
 include eco/eco2.mk
+include eco/review.mk
 include flow/top_r13.mk
 include flow/slice_r14.mk
 include flow/top_r14.mk
+include flow/slice_g11.mk
+include flow/top_g11.mk
 include scripts/spares.mk
 include scripts/hold_count.mk
 include scripts/hold_stages.mk
 include scripts/hold_account.mk
+include scripts/vt_mix.mk
 include scripts/regions.mk
 include signoff.mk
 

@@ -49,3 +49,11 @@ slice-r14-image:
 
 top-r14-image:
 	$(call units_picture,dione_rop-r14,$(R14_SPARES_RESULTS)/6_final.odb,$(abspath $(SLICE_R14_VIEWS)/rop_slice.lef),LAYOUT_SPARES=1)
+
+# release 1.5, the 1.1 GHz grade, both levels with their spare cells picked out
+.PHONY: slice-g11-image top-g11-image
+slice-g11-image:
+	$(call units_picture,rop_slice-g11,$(SLICE_G11_SPARES_RESULTS)/6_final.odb,,LAYOUT_SPARES=1)
+
+top-g11-image:
+	$(call units_picture,dione_rop-g11,$(G11_SPARES_RESULTS)/6_final.odb,$(abspath $(SLICE_G11_VIEWS)/rop_slice.lef),LAYOUT_SPARES=1)

@@ -78,6 +78,7 @@ def windows(report):
 def main():
     parser = argparse.ArgumentParser(description='Figures of sign-off runs side by side, as table rows.')
     parser.add_argument('--run', nargs=3, action='append', metavar=('LABEL', 'REPORT', 'DEF'), required=True)
+    parser.add_argument('--grade', action='store_true', help='add the gpu_clk period and the workload energy')
     args = parser.parse_args()
 
     columns = []
@@ -95,6 +96,9 @@ def main():
         rows.append(('placed cells (no taps, fillers or decaps)', [f'{c["placed"]:,}' for _, _, c in columns]))
         for kind, _ in KINDS:
             rows.append((f'cells of layout: {kind}', [f'{c[kind]:,}' for _, _, c in columns]))
+        if args.grade:
+            rows.append(('gpu_clk period, ps', [f'{figure(r, "period_gpu_clk_ns") * 1000:.0f}' for _, r, _ in columns]))
+            rows.append(('workload energy, nJ', [f'{figure(r, "workload_energy_nj"):.2f}' for _, r, _ in columns]))
         rows.append(('cell area, um2', [f'{figure(r, "cell_area_um2"):,.2f}' for _, r, _ in columns]))
         rows.append(('power, mW', [f'{figure(r, "power_mw"):.3f}' for _, r, _ in columns]))
         rows.append(('power without the blocks and SRAMs inside, mW',

@@ -3,8 +3,12 @@
 # driver of the corner and port branches, buffer or clock gate, is therefore
 # sized so that the mean arrival of its registers lands nearest the
 # CLOCK_LEAF_TARGET percentile of its branch's leaves. The branches are then
-# padded as wholes, so the pad procs of the caller serve here too.
-estimate_parasitics -placement
+# padded as wholes, so the pad procs of the caller serve here too. After
+# global route the caller names its parasitics in clock_leaf_parasitics.
+if {![info exists ::clock_leaf_parasitics]} {
+  set ::clock_leaf_parasitics -placement
+}
+estimate_parasitics $::clock_leaf_parasitics
 
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
@@ -85,8 +89,12 @@ set gate_sizes [lmap name $::env(CLOCK_LEAF_GATES) {$db findMaster $name}]
 # Resizing a leaf changes the load on its parent and so moves its siblings,
 # so every leaf is judged again from its present arrival, in a few passes.
 dict for {branch leaves} $branch_leaves {
+  set percentile $::env(CLOCK_LEAF_TARGET)
+  if {$branch eq "clock_ports" && [info exists ::env(CLOCK_LEAF_PORT_TARGET)]} {
+    set percentile $::env(CLOCK_LEAF_PORT_TARGET)
+  }
   set means [lsort -real [lmap leaf $leaves {lindex $leaf 1}]]
-  set target [lindex $means [expr {int(($::env(CLOCK_LEAF_TARGET) / 100.0) * ([llength $means] - 1))}]]
+  set target [lindex $means [expr {int(($percentile / 100.0) * ([llength $means] - 1))}]]
   set originals {}
   set padded {}
   for {set pass 1} {$pass <= $::env(CLOCK_LEAF_PASSES)} {incr pass} {
@@ -110,9 +118,13 @@ dict for {branch leaves} $branch_leaves {
       $inst swapMaster $best
 
       # A small leaf sits a level higher than the rest, and no size of its
-      # driver moves it far: it gets one pad in front, the size that lands
-      # nearest the target.
-      if {[$inst findITerm A] ne "NULL" && ![dict exists $padded [$inst getName]]
+      # driver moves it far: it gets a pad in front, the size that lands
+      # nearest the target, up to CLOCK_LEAF_PADS of them. With
+      # CLOCK_LEAF_PAD_GATES a clock gate that drives its registers itself
+      # takes pads too.
+      set pad_limit [expr {[info exists ::env(CLOCK_LEAF_PADS)] ? $::env(CLOCK_LEAF_PADS) : 1}]
+      set padded_already [expr {[dict exists $padded [$inst getName]] ? [dict get $padded [$inst getName]] : 0}]
+      if {([$inst findITerm A] ne "NULL" || [info exists ::env(CLOCK_LEAF_PAD_GATES)]) && $padded_already < $pad_limit
           && $target - [leaf_mean $pins] > $::env(CLOCK_LEAF_PAD_GAP)} {
         set best_gap [leaf_gap $pins $target]
         set best ""
@@ -127,7 +139,7 @@ dict for {branch leaves} $branch_leaves {
         }
         if {$best ne ""} {
           pad_branch $inst 1 $best
-          dict set padded [$inst getName] 1
+          dict incr padded [$inst getName]
         }
       }
     }

@@ -110,3 +110,37 @@ export CLOCK_LEAF_BUFFERS = BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_
   BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx12f_ASAP7_75t_R
 export CLOCK_LEAF_GATES = ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R ICGx8DC_ASAP7_75t_R
 endif
+
+# Release 1.5 lays the top out again by the method of 1.4 at the 909 ps
+# gpu_clk of the 1.1 GHz grade, and balances the leaves and the port branch
+# again on the parasitics of global route.
+ifeq ($(FLOW_VARIANT),g11)
+export POST_GLOBAL_ROUTE_TCL = $(LAYOUT_DIR)/dione_rop/clock_routed.tcl
+# The worst input paths capture on the earliest leaves of the port branch,
+# so its leaves are raised to the latest of them.
+export CLOCK_LEAF_PORT_TARGET = 100
+# Setup repair after the tree and at global route stopped with input paths
+# still missing, because further steps were not worth their area at the
+# default price, so the grade takes 1 % of period at 10 % of area.
+export REPAIR_AREA_PER_PERIOD = 10
+# The restitched chain ended on its earliest register, which drives
+# scan_out[4] and lay 52 ps before the mean at sign-off, over the port skew
+# limit of 5% of the period.
+export SCAN_REORDER_END_WINDOW = 10
+# The die's earliest registers sat behind clock gates that drive them
+# directly, 60 ps under the corner's target after global route, so gates
+# take pads too and a leaf up to two.
+export CLOCK_LEAF_PAD_GATES = 1
+export CLOCK_LEAF_PADS = 2
+export PORT_CLOCK_INPUTS = frag* bin_* axi_* gpu_rst_n
+export PORT_CLOCK_LEAD = 5
+export HOLD_SLACK_MARGIN = 10
+export SCAN_REORDER_WINDOW = 10
+export CLOCK_LEAF_TARGET = 90
+export CLOCK_LEAF_PAD_GAP = 15
+export CLOCK_LEAF_PASSES = 3
+export SCAN_EN_PORT_BUFFER = BUFx4_ASAP7_75t_R
+export CLOCK_LEAF_BUFFERS = BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx5_ASAP7_75t_R \
+  BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx12f_ASAP7_75t_R
+export CLOCK_LEAF_GATES = ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R ICGx8DC_ASAP7_75t_R
+endif

@@ -27,5 +27,6 @@ if {[info exists ::env(SCAN_EN_PORT_BUFFER)]} {
     -net_name scan_en_tree -location [list $x $y]
   estimate_parasitics -placement
 }
+repair_prices
 repair_timing_helper
 detailed_placement

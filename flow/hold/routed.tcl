@@ -9,6 +9,7 @@ foreach corner $::env(HOLD_CORNERS) {
   }
 }
 read_db $::env(HOLD_START_DB)
+repair_prices
 source $::env(LAYOUT_DIR)/rules/padding.tcl
 
 # one mode a run, with the port budgets against the built tree

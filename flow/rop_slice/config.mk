@@ -60,3 +60,14 @@ export SRAM_CLOCK_LEAD = 20
 export SRAM_CLOCK_BUFFERS = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L \
   BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 endif
+
+# Release 1.5 lays the slice out again by the method of 1.4 at the 909 ps
+# gpu_clk of the 1.1 GHz grade.
+ifeq ($(FLOW_VARIANT),g11)
+export HOLD_SLACK_MARGIN = 5
+export SCAN_REORDER_WINDOW = 10
+export SCAN_REORDER_KEEP_END = 1
+export SRAM_CLOCK_LEAD = 20
+export SRAM_CLOCK_BUFFERS = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L \
+  BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+endif

@@ -54,9 +54,29 @@ dict for {chain names} $chains {
     set kept_end [lindex $flops end]
   }
 
+  # The top's last register is a port register, whose clock must lie near
+  # the mean, so with SCAN_REORDER_END_WINDOW the chain ends on the register
+  # nearest its scan_out buffer among those within that window of the mean.
+  if {[info exists ::env(SCAN_REORDER_END_WINDOW)]} {
+    set times [lmap inst $flops {dict get $arrival [$inst getName]}]
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    set out [centre $output_buffer]
+    set best_gap ""
+    foreach inst $flops time $times {
+      if {abs($time - $mean) > $::env(SCAN_REORDER_END_WINDOW)} {
+        continue
+      }
+      set gap [distance $out [centre $inst]]
+      if {$best_gap eq "" || $gap < $best_gap} {
+        set kept_end $inst
+        set best_gap $gap
+      }
+    }
+  }
+
   # leaf clusters with their latest arrival
   set clusters {}
-  foreach inst [expr {$kept_end eq "" ? $flops : [lrange $flops 0 end-1]}] {
+  foreach inst [expr {$kept_end eq "" ? $flops : [lsearch -all -inline -not -exact $flops $kept_end]}] {
     if {![dict exists $arrival [$inst getName]]} {
       utl::error FLW 731 "chain $chain: [$inst getName] has no clock arrival"
     }
