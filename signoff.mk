@@ -1,17 +1,20 @@
 # Sign-off of the whole block from its sources. Both levels of release 1.0 are
 # rebuilt to GDS, the ECO of release 1.1 is made on the routed top, the
 # spares of release 1.2 are added to the routed slice and top, the top of
-# release 1.3 is laid out again, and both levels of release 1.4 are laid out
-# again. The sign-off command judges each, and the project's own checks run on
-# the routed layouts of every release. The judgements run side by side, each
-# top after the slice that it holds, and a clean run takes about two hours.
-# A top's run holds up to 10 GB, and five at once ran out of the machine's
-# 47 GB, so three run at a time.
+# release 1.3 is laid out again, and both levels of releases 1.4 and 1.5 are
+# laid out again. The sign-off command judges each, and the project's own
+# checks run on the routed layouts of every release.
+#
+# The layouts are built one at a time, slices first, and each judgement starts
+# as soon as its own layout is built, so that building and judging overlap.
+# A top's judgement holds up to 10 GB, and five at once ran out of the
+# machine's 47 GB, so three judgements run beside the build.
 SIGNOFF_JOBS ?= 4
 SIGNOFF_PARALLEL ?= 3
 SIGNOFF_OUT := $(BUILD)/signoff
+SIGNOFF_BUILT := $(SIGNOFF_OUT)/built
 SIGNOFF_LEVELS = rop_slice dione_rop $(ECO_NAME) $(SLICE_ECO2_NAME) $(TOP_ECO2_NAME) $(R13_NAME) \
-  $(SLICE_R14_NAME) $(R14_NAME)
+  $(SLICE_R14_NAME) $(R14_NAME) $(SLICE_G11_NAME) $(G11_NAME)
 
 # The run stands for a commit, so tracked files must be as committed.
 signoff-checkout:
@@ -23,21 +26,41 @@ signoff-checkout:
 signoff-clean:
 	rm -rf $(BUILD)/synth/rop_slice $(BUILD)/synth/dione_rop $(BUILD)/synth/$(ECO_NAME) $(ECO_BUILD) \
 	  $(LAYOUT_BUILD)/inputs $(SLICE_VIEWS) $(TOP_VIEWS) $(ECO_VIEWS) $(SLICE_ECO2_VIEWS) $(TOP_ECO2_VIEWS) $(R13_VIEWS) \
-	  $(SLICE_R14_VIEWS) $(R14_VIEWS) \
+	  $(SLICE_R14_VIEWS) $(R14_VIEWS) $(SLICE_G11_VIEWS) $(G11_VIEWS) $(SIGNOFF_BUILT) \
 	  $(foreach level,rop_slice dione_rop,$(foreach kind,results logs objects reports,$(LAYOUT_BUILD)/$(kind)/asap7/$(level)))
 
-# the slice to GDS with its hand-off views, then the top on those views, then the ECO, then the spares
-signoff-build: signoff-clean
-	$(MAKE) --no-print-directory synth-slice
-	$(MAKE) --no-print-directory slice-views slice-final-rules
-	$(MAKE) --no-print-directory slice-typical-view
-	$(MAKE) --no-print-directory synth-top
-	$(MAKE) --no-print-directory top-views top-final-rules
-	$(MAKE) --no-print-directory eco-views eco-final-rules
-	$(MAKE) --no-print-directory eco2-views eco2-final-rules
-	$(MAKE) --no-print-directory r13-views r13-final-rules
-	$(MAKE) --no-print-directory slice-r14-views slice-r14-final-rules
-	$(MAKE) --no-print-directory r14-views r14-final-rules
+# The builds form one chain, so that no two run at once. Each recipe builds
+# serially within itself and leaves a stamp that its judgement waits for.
+signoff_build = $(MAKE) -j1 --no-print-directory
+SIGNOFF_BUILD_ORDER = rop_slice $(SLICE_R14_NAME) $(SLICE_G11_NAME) dione_rop $(ECO_NAME) eco2 $(R13_NAME) $(R14_NAME) \
+  $(G11_NAME)
+SIGNOFF_BUILD_rop_slice = synth-slice slice-views slice-final-rules slice-typical-view
+SIGNOFF_BUILD_$(SLICE_R14_NAME) = slice-r14-views slice-r14-final-rules
+SIGNOFF_BUILD_$(SLICE_G11_NAME) = slice-g11-views slice-g11-final-rules
+SIGNOFF_BUILD_dione_rop = synth-top top-views top-final-rules
+SIGNOFF_BUILD_$(ECO_NAME) = eco-views eco-final-rules
+SIGNOFF_BUILD_eco2 = eco2-views eco2-final-rules
+SIGNOFF_BUILD_$(R13_NAME) = r13-views r13-final-rules
+SIGNOFF_BUILD_$(R14_NAME) = r14-views r14-final-rules
+SIGNOFF_BUILD_$(G11_NAME) = g11-views g11-final-rules
+
+# the build that makes each judged layout
+SIGNOFF_BUILT_$(SLICE_ECO2_NAME) = eco2
+SIGNOFF_BUILT_$(TOP_ECO2_NAME) = eco2
+signoff_built = $(SIGNOFF_BUILT)/$(or $(SIGNOFF_BUILT_$(1)),$(1))
+
+define signoff_build_step
+$(SIGNOFF_BUILT)/$(word $(1),$(SIGNOFF_BUILD_ORDER)): $(if $(filter-out 1,$(1)),$(SIGNOFF_BUILT)/$(word $(shell expr $(1) - 1),$(SIGNOFF_BUILD_ORDER)))
+	@echo "build $(word $(1),$(SIGNOFF_BUILD_ORDER))"
+	@mkdir -p $(SIGNOFF_BUILT)
+	@start=$$$$(date +%s); $(signoff_build) $(SIGNOFF_BUILD_$(word $(1),$(SIGNOFF_BUILD_ORDER))) \
+	  > $(SIGNOFF_BUILT)/$(word $(1),$(SIGNOFF_BUILD_ORDER)).log 2>&1 \
+	  || { tail -30 $(SIGNOFF_BUILT)/$(word $(1),$(SIGNOFF_BUILD_ORDER)).log; exit 1; }; \
+	echo "$$$$(( $$$$(date +%s) - start )) s" > $$@
+endef
+$(foreach step,$(shell seq $(words $(SIGNOFF_BUILD_ORDER))),$(eval $(call signoff_build_step,$(step))))
+
+signoff-build: $(SIGNOFF_BUILT)/$(lastword $(SIGNOFF_BUILD_ORDER))
 
 # Every level is judged and the checks run even after a failure, so that one
 # run lists all that is open. SIGNOFF OPEN and PARTIAL exit 0 but are not
@@ -45,37 +68,53 @@ signoff-build: signoff-clean
 # is judged after the slice that it holds, whose own run must have judged the
 # slice's GDS. The checks are called through a variable, so that make -n
 # prints that line instead of running it.
-signoff_checks = $(MAKE) --no-print-directory -k checks eco-checks eco2-checks r13-checks r14-checks
+signoff_checks = $(MAKE) --no-print-directory -k checks eco-checks eco2-checks r13-checks r14-checks g11-checks
 
 SIGNOFF_AFTER_dione_rop = rop_slice
 SIGNOFF_AFTER_$(ECO_NAME) = rop_slice
 SIGNOFF_AFTER_$(TOP_ECO2_NAME) = $(SLICE_ECO2_NAME)
 SIGNOFF_AFTER_$(R13_NAME) = $(SLICE_ECO2_NAME)
 SIGNOFF_AFTER_$(R14_NAME) = $(SLICE_R14_NAME)
+SIGNOFF_AFTER_$(G11_NAME) = $(SLICE_G11_NAME)
+
+# A judgement takes one of SIGNOFF_PARALLEL lock files and waits while all
+# are held, so that the build and the checks never push the count over it.
+signoff_slots = $(shell seq $(SIGNOFF_PARALLEL))
 
 .SECONDEXPANSION:
-$(SIGNOFF_OUT)/%.verdict: $$(addprefix $(SIGNOFF_OUT)/,$$(addsuffix .verdict,$$(SIGNOFF_AFTER_$$*)))
-	@echo "signoff run signoff/$*.toml"
-	@TMPDIR=/tmp signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$* > $(SIGNOFF_OUT)/$*.log 2>&1; \
+$(SIGNOFF_OUT)/%.verdict: $$(call signoff_built,$$*) $$(addprefix $(SIGNOFF_OUT)/,$$(addsuffix .verdict,$$(SIGNOFF_AFTER_$$*)))
+	@while :; do \
+	  for slot in $(signoff_slots); do \
+	    flock -n -E 99 $(SIGNOFF_OUT)/slot$$slot.lock sh -c 'echo "signoff run signoff/$*.toml"; \
+	      TMPDIR=/tmp signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$* > $(SIGNOFF_OUT)/$*.log 2>&1; \
+	      exit 0'; \
+	    test $$? -eq 99 || break 2; \
+	  done; \
+	  sleep 20; \
+	done; \
 	tail -n 1 $(SIGNOFF_OUT)/$*.log; \
 	verdict=$$(tail -n 1 $(SIGNOFF_OUT)/$*.log | sed -n 's/^SIGNOFF \([A-Z]*\).*/\1/p'); \
 	echo "$* $${verdict:-NONE}" > $@
 
-$(SIGNOFF_OUT)/checks.verdict:
+$(SIGNOFF_OUT)/checks.verdict: $(SIGNOFF_BUILT)/$(lastword $(SIGNOFF_BUILD_ORDER))
 	@echo "make checks"
 	@$(signoff_checks) > $(SIGNOFF_OUT)/checks.log 2>&1 \
 	  && echo "checks PASS" > $@ \
 	  || { grep -h 'FAIL' $(SIGNOFF_OUT)/checks.log | head -20; echo "checks FAIL" > $@; }
 
-signoff-runs: $(addprefix $(SIGNOFF_OUT)/,$(addsuffix .verdict,$(SIGNOFF_LEVELS) checks))
+# the checks first, so that they take the build's place once it ends
+signoff-runs: $(addprefix $(SIGNOFF_OUT)/,$(addsuffix .verdict,checks $(SIGNOFF_LEVELS)))
 
 signoff:
 	$(MAKE) --no-print-directory signoff-checkout
-	$(MAKE) --no-print-directory signoff-build
+	$(MAKE) --no-print-directory signoff-clean
 	@mkdir -p $(SIGNOFF_OUT)
 	@rm -f $(SIGNOFF_OUT)/verdicts.txt $(SIGNOFF_OUT)/*.verdict
-	@$(MAKE) --no-print-directory -j $(SIGNOFF_PARALLEL) signoff-runs
-	@cat $(addprefix $(SIGNOFF_OUT)/,$(addsuffix .verdict,$(SIGNOFF_LEVELS) checks)) > $(SIGNOFF_OUT)/verdicts.txt
+	@start=$$(date +%s); $(MAKE) --no-print-directory -k -j $$(( $(SIGNOFF_PARALLEL) + 1 )) signoff-runs; \
+	echo "signoff: builds and judgements took $$(( $$(date +%s) - start )) s"
+	@for level in $(SIGNOFF_LEVELS) checks; do \
+	  cat $(SIGNOFF_OUT)/$$level.verdict 2> /dev/null || echo "$$level NOT-BUILT"; \
+	done > $(SIGNOFF_OUT)/verdicts.txt
 	@passed=$$(awk '$$2 == "PASS" {printf " %s", $$1}' $(SIGNOFF_OUT)/verdicts.txt); \
 	open=$$(awk '$$2 != "PASS" {printf " %s (%s)", $$1, $$2}' $(SIGNOFF_OUT)/verdicts.txt); \
 	echo "signoff: passed$${passed:- nothing}, not signed off$${open:- nothing}"; \
