@@ -83,7 +83,7 @@ ci-early-top:
 
 # Every step runs even after one has failed, so that a run shows all that fails, and the run fails if any did.
 CI_STEPS = ci-function ci-eco-function ci-g11-function bumps-cases spares-cases hold-count-cases hold-stages-cases hold-account-cases \
-  scan-description-cases handoff-budget-cases vt-mix-cases \
+  scan-description-cases handoff-budget-cases vt-mix-cases review-bench \
   synth-slice slice-place slice-placed-views slice-placed-check placed-cases slice-check slice-rules layout-cases \
   ci-equiv ci-early-slice synth-top ci-early-top checks-bad
 
