@@ -37,8 +37,5 @@ set reset_budget [expr {([info exists ::env(GPU_PERIOD_PS)] ? $::env(GPU_PERIOD_
 budget input $gpu_outside $reset_budget [get_ports gpu_rst_n]
 
 # scan chains
-# The chains leave the die from the far slice, whose scan outputs then cross the top to its ports. A speed grade
-# can give them the top's port budget and that wire in SLICE_SCAN_OUT_PS.
-set scan_out_budget [expr {[info exists ::env(SLICE_SCAN_OUT_PS)] ? $::env(SLICE_SCAN_OUT_PS) : 550}]
 budget input $gpu_outside 550 [get_ports {scan_in*}]
-budget output $gpu_outside $scan_out_budget [get_ports {scan_out*}]
+budget output $gpu_outside 550 [get_ports {scan_out*}]

@@ -1,9 +1,7 @@
 # Release 1.5: the slice of 1.4 laid out again at the 909 ps gpu_clk of the
 # 1.1 GHz grade, from the same netlist and by the same stages.
 G11_PERIOD_PS := 909
-# scan outputs of the far slice: the top's port budget of 500 ps and 200 ps across the top
-SLICE_G11_SCAN_OUT_PS := 700
-SLICE_G11_GRADE = GPU_PERIOD_PS=$(G11_PERIOD_PS) SLICE_SCAN_OUT_PS=$(SLICE_G11_SCAN_OUT_PS)
+SLICE_G11_GRADE = GPU_PERIOD_PS=$(G11_PERIOD_PS)
 SLICE_G11_NAME := rop_slice-g11
 SLICE_G11_VARIANT := g11
 SLICE_G11_RESULTS = $(LAYOUT_BUILD)/results/asap7/rop_slice/$(SLICE_G11_VARIANT)

@@ -5,12 +5,12 @@ design = "designs/rop_slice-g11.json"
 [[mode]]
 name = "func"
 sdc = ["constraints/rop_slice.func.sdc"]
-vars = { GPU_PERIOD_PS = "909", SLICE_SCAN_OUT_PS = "700" }
+vars = { GPU_PERIOD_PS = "909" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/rop_slice.shift.sdc"]
-vars = { GPU_PERIOD_PS = "909", SLICE_SCAN_OUT_PS = "700" }
+vars = { GPU_PERIOD_PS = "909" }
 
 # reset: the slice keeps 200 ps of the period, as in the 1.0 GHz grade
 [[timing.port]]

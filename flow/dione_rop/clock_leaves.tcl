@@ -118,13 +118,9 @@ dict for {branch leaves} $branch_leaves {
       $inst swapMaster $best
 
       # A small leaf sits a level higher than the rest, and no size of its
-      # driver moves it far: it gets a pad in front, the size that lands
-      # nearest the target, up to CLOCK_LEAF_PADS of them. With
-      # CLOCK_LEAF_PAD_GATES a clock gate that drives its registers itself
-      # takes pads too.
-      set pad_limit [expr {[info exists ::env(CLOCK_LEAF_PADS)] ? $::env(CLOCK_LEAF_PADS) : 1}]
-      set padded_already [expr {[dict exists $padded [$inst getName]] ? [dict get $padded [$inst getName]] : 0}]
-      if {([$inst findITerm A] ne "NULL" || [info exists ::env(CLOCK_LEAF_PAD_GATES)]) && $padded_already < $pad_limit
+      # driver moves it far: it gets one pad in front, the size that lands
+      # nearest the target.
+      if {[$inst findITerm A] ne "NULL" && ![dict exists $padded [$inst getName]]
           && $target - [leaf_mean $pins] > $::env(CLOCK_LEAF_PAD_GAP)} {
         set best_gap [leaf_gap $pins $target]
         set best ""
@@ -139,7 +135,7 @@ dict for {branch leaves} $branch_leaves {
         }
         if {$best ne ""} {
           pad_branch $inst 1 $best
-          dict incr padded [$inst getName]
+          dict set padded [$inst getName] 1
         }
       }
     }

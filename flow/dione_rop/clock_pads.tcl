@@ -18,19 +18,10 @@ proc clock_buffer {name master input x y} {
   return $output
 }
 
-# clock input of a buffer or clock gate
-proc clock_input {inst} {
-  set input [$inst findITerm A]
-  if {$input eq "NULL"} {
-    set input [$inst findITerm CLK]
-  }
-  return $input
-}
-
 # count buffers in front of the input of inst, beside it
 proc pad_branch {inst count master} {
   set box [$inst getBBox]
-  set input [clock_input $inst]
+  set input [$inst findITerm A]
   for {set i 0} {$i < $count} {incr i} {
     set pad [clock_buffer clock_pad_[incr ::clock_pads] $master [$input getNet] [$box xMin] [$box yMin]]
     $input disconnect
@@ -40,7 +31,7 @@ proc pad_branch {inst count master} {
 
 # take out the pad in front of the input of inst
 proc unpad_branch {inst} {
-  set input [clock_input $inst]
+  set input [$inst findITerm A]
   foreach iterm [[$input getNet] getITerms] {
     if {[$iterm isOutputSignal]} {
       set pad [$iterm getInst]

@@ -127,11 +127,6 @@ export REPAIR_AREA_PER_PERIOD = 10
 # scan_out[4] and lay 52 ps before the mean at sign-off, over the port skew
 # limit of 5% of the period.
 export SCAN_REORDER_END_WINDOW = 10
-# The die's earliest registers sat behind clock gates that drive them
-# directly, 60 ps under the corner's target after global route, so gates
-# take pads too and a leaf up to two.
-export CLOCK_LEAF_PAD_GATES = 1
-export CLOCK_LEAF_PADS = 2
 export PORT_CLOCK_INPUTS = frag* bin_* axi_* gpu_rst_n
 export PORT_CLOCK_LEAD = 5
 export HOLD_SLACK_MARGIN = 10
