@@ -127,6 +127,23 @@ rop_slice-eco2,setup_slack_ns,0.014016
 rop_slice-eco2,synth_cells,9879
 rop_slice-eco2,timed_endpoints,18051
 rop_slice-eco2,wire_length_um,87635.3
+rop_slice-g11,bench_drain_cycles,1049
+rop_slice-g11,bench_encode_cycles,128
+rop_slice-g11,bench_fragments_per_kcycle,1989
+rop_slice-g11,bench_latency_cycles,10
+rop_slice-g11,bench_slice_quads_per_kcycle,969
+rop_slice-g11,cell_area_um2,2143.52
+rop_slice-g11,core_area_um2,6899.9
+rop_slice-g11,die_area_um2,7267.81
+rop_slice-g11,excepted_endpoints,0
+rop_slice-g11,exceptions,1
+rop_slice-g11,hold_slack_ns,0.014091
+rop_slice-g11,period_ns,0.909
+rop_slice-g11,power_mw,25.9613
+rop_slice-g11,setup_slack_ns,0.019511
+rop_slice-g11,synth_cells,9879
+rop_slice-g11,timed_endpoints,18051
+rop_slice-g11,wire_length_um,88630
 rop_slice-r14,bench_drain_cycles,1049
 rop_slice-r14,bench_encode_cycles,128
 rop_slice-r14,bench_fragments_per_kcycle,1989

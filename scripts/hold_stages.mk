@@ -11,6 +11,9 @@ HOLD_STAGES_1.3_dione_rop = r13/3_place.odb r13/4_cts.odb r13/5_1_grt.odb r13/5_
 HOLD_STAGES_1.4_rop_slice = r14/3_place.odb r14/4_cts.odb r14/5_1_grt.odb r14/5_2_route.odb r14/5_4_hold_func.odb \
   r14/6_1_fill.odb r14s/6_1_fill.odb r14s/6_final.odb
 HOLD_STAGES_1.4_dione_rop = $(HOLD_STAGES_1.4_rop_slice)
+HOLD_STAGES_1.5_rop_slice = g11/3_place.odb g11/4_cts.odb g11/5_1_grt.odb g11/5_2_route.odb g11/5_4_hold_func.odb \
+  g11/6_1_fill.odb g11s/6_1_fill.odb g11s/6_final.odb
+HOLD_STAGES_1.5_dione_rop = $(HOLD_STAGES_1.5_rop_slice)
 
 # hand-off DEF of each, written from its last stage
 HOLD_STAGES_DEF_1.2_rop_slice = $(SLICE_ECO2_VIEWS)/rop_slice.def
@@ -18,6 +21,8 @@ HOLD_STAGES_DEF_1.2_dione_rop = $(TOP_ECO2_VIEWS)/dione_rop.def
 HOLD_STAGES_DEF_1.3_dione_rop = $(R13_VIEWS)/dione_rop.def
 HOLD_STAGES_DEF_1.4_rop_slice = $(LAYOUT_BUILD)/views/rop_slice-r14/rop_slice.def
 HOLD_STAGES_DEF_1.4_dione_rop = $(LAYOUT_BUILD)/views/dione_rop-r14/dione_rop.def
+HOLD_STAGES_DEF_1.5_rop_slice = $(LAYOUT_BUILD)/views/rop_slice-g11/rop_slice.def
+HOLD_STAGES_DEF_1.5_dione_rop = $(LAYOUT_BUILD)/views/dione_rop-g11/dione_rop.def
 
 HOLD_STAGES_RELEASE ?= 1.3
 HOLD_STAGES_LEVEL ?= dione_rop
