@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the requirements and the plan, and again later from the requirements and the plan alone. Each finding below was worked through as a concrete case, and the plan was fixed where the case held. The last column names the testbench run (``+test=NAME`` of the top-level testbench) or the layout run that covers the finding. Findings E1 to E3 were traced in the released 1.0 RTL against the Interface chapter and are handled in release 1.1. Findings L1 to L3 come from the review of the release 1.2 layouts and are handled in release 1.3. Findings J1 to J6 come from the review of release 1.3 and are handled in release 1.4.
+The plan was reviewed before design work by reviewers who had only the requirements and the plan, and again later from the requirements and the plan alone. Each finding below was worked through as a concrete case, and the plan was fixed where the case held. The last column names the testbench run (``+test=NAME`` of the top-level testbench) or the layout run that covers the finding. Findings E1 to E3 were traced in the released 1.0 RTL against the Interface chapter and are handled in release 1.1. Findings L1 to L3 come from the review of the release 1.2 layouts and are handled in release 1.3. Findings J1 to J6 come from the review of release 1.3 and are handled in release 1.4. Findings K1 to K4 come from the review of release 1.4 and are handled in release 1.5. Finding E4 was traced in the RTL of 1.0 and 1.1 when the testbench first ran at the period of the 1.1 GHz grade.
 
 .. list-table::
    :header-rows: 1
@@ -162,3 +162,28 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - low
      - The table gives the latest signed-off release's figures and names the run that made them. Earlier figures stay in their release sections.
      - README, Targets and results
+   * - K1
+     - The slice's leakage rose from 0.561 to 0.571 mW in 1.4, though 935 hold buffers went and 1,847 cells moved from LVT to RVT, and the record put this down to wire that switches. The slice's SLVT share is 1.7% in 1.4 against 0.3% in 1.0, and no record said which stage put the SLVT cells in.
+     - low
+     - ``make vt-mix`` counts each level's cells by threshold voltage at every stage, with the SLVT cells each stage adds and the leakage at SS. Both slices leave placement with 240 SLVT cells. The repair after the tree took 222 of them out in 1.2 and only 42 in 1.4, and the recovery stage moves LVT cells only, so 188 SLVT cells leak 11.7 uW more. Of the 1,847 cells moved, 1,261 were fill and decap cells. The 1.4 record is corrected, and its SLVT share of the top (8.2%, 3.4% over the die).
+     - ``make vt-mix`` and ``make vt-mix-cases``, ``runs/vt_mix.rst``
+   * - K2
+     - The top's leaves are balanced on placement estimates, and the routed spread of a branch is about twice the estimate. A balance on global-route or routed parasitics was not tried.
+     - low
+     - The 1.5 top balances the leaves of its corner and port branches again after global route on its parasitics, pads the port branch as a whole to 5 ps before the mean, and repairs timing again (``flow/dione_rop/clock_routed.tcl``). ``runs/g11.rst`` gives the spread on each estimate, the routed spread and the clock power.
+     - ``make g11-checks`` (flat skew at most 90 ps, missed at 96.2 ps at SS), sign-off clocks of ``dione_rop-g11``
+   * - K3
+     - ``make signoff`` took 3 h 13 min for eight configurations, three judgements at a time, and each release adds two.
+     - low
+     - The layouts are built one at a time and each judgement starts as soon as its layout is built, at most three at once by lock files, so building, judging and the checks overlap. The release run of 1.5, which has not been made yet, gives the time of the ten configurations.
+     - the release run of ``make signoff``
+   * - K4
+     - Two cases that a functional reading reached have no testbench run: both fragment ports sending into one busy slice, fragments that write no pixel among them, and a buffer whose every block was captured before the encoder's wait state.
+     - low
+     - Two runs of the 1.1 testbench, ``busy_slice`` and ``captured_tile``, in ``eco/tb.patch``. The sign-off bench holds its limit of twelve runs, so they stand in ``eco/dione_rop-review.json``. Both pass, and each fails on an RTL copy with its condition changed.
+     - ``make review-bench``, ``runs/k4.rst``
+   * - E4
+     - With both resets at their minimum length and ``gpu_clk`` at 909 ps, a configuration copy that the fabric side loads on its first edge under reset, with ``CTRL.enable`` still 1, is taken by the ``gpu_clk`` side after the reset, and a waiting descriptor is taken though ``CTRL.enable`` reads 0 (``reset_both``, step 14, descriptor (54,8)). At 1.0 ns it needs ``fab_rst_n`` to fall between clock edges late in the ``gpu_rst_n`` pulse.
+     - medium
+     - Not fixed in 1.5, whose RTL is that of 1.1. The copy's load in ``cfg_cdc`` must also take the raw ``fab_rst_n``, as the AHB-Lite slave's address phase does, which a further ECO would carry. A scratch copy with that change passed all twelve runs and 50 of 50 ``reset_both`` runs at 0.9 to 1.0 ns in both simulators.
+     - ``make sim SIM_DESIGN=eco/dione_rop-g11.json`` (``reset_both`` fails, a listed miss), ``runs/reset_both_g11.rst``

@@ -134,7 +134,7 @@ The chip must feed at least these bumps. The block's own drop budget of 3%, shar
 Hand-off views
 --------------
 
-``make handoff`` writes the views of every release: those of 1.0 into ``build/handoff/rop_slice`` and ``build/handoff/dione_rop``, those of 1.1 into ``build/handoff-1.1`` (``make eco-handoff``), those of 1.2 into ``build/handoff-1.2`` (``make eco2-handoff``), those of 1.3 into ``build/handoff-1.3`` (``make r13-handoff``) and those of 1.4 into ``build/handoff-1.4`` (``make r14-handoff``). ``make handoff-views`` writes one release's views, by default those of 1.0. ``HANDOFF_OUT`` names another folder, and ``HANDOFF_SLICE_RESULTS``, ``HANDOFF_SLICE_VIEWS`` and ``HANDOFF_TOP_RESULTS`` name other layouts. One release takes about 1.5 minutes from an empty folder with four threads.
+``make handoff`` writes the views of every release: those of 1.0 into ``build/handoff/rop_slice`` and ``build/handoff/dione_rop``, those of 1.1 into ``build/handoff-1.1`` (``make eco-handoff``), those of 1.2 into ``build/handoff-1.2`` (``make eco2-handoff``), those of 1.3 into ``build/handoff-1.3`` (``make r13-handoff``), those of 1.4 into ``build/handoff-1.4`` (``make r14-handoff``) and those of 1.5, the 1.1 GHz grade, into ``build/handoff-1.5`` (``make g11-handoff``). ``make handoff-views`` writes one release's views, by default those of 1.0. ``HANDOFF_OUT`` names another folder, and ``HANDOFF_SLICE_RESULTS``, ``HANDOFF_SLICE_VIEWS`` and ``HANDOFF_TOP_RESULTS`` name other layouts. One release takes about 1.5 minutes from an empty folder with four threads.
 
 .. list-table::
    :header-rows: 1
@@ -438,6 +438,18 @@ What such a change must still show:
 - Timing of every reconnected path at every corner, with its new wires extracted. The logic spares are LVT in the slice and SLVT at the top, at the drives of the cells on each level's critical paths, but a spare can lie up to 20 um (slice) or 30 um (top) from the logic that it joins.
 - For a spare flip-flop, its clock connection and the hold and skew that follow from it. The spare flip-flops are outside the scan chains, so a flip-flop that a change puts to use is not tested by scan unless the chain is rewired as well, and the chain lengths in the scan ports' description then change.
 - That the level's abstract, pin order and timing model are unchanged, or that the new ones are handed on. The spares of 1.2 left the slice's abstract and pin order byte for byte as in 1.0.
+
+The 1.1 GHz grade
+-----------------
+
+Release 1.5 is the same block at a ``gpu_clk`` of 1.1 GHz (909 ps at SS). Its LEF, pin order, outlines and RTL are those of 1.4, so a chip takes it in place of 1.4 with the same floorplan and abstracts. The chip must change the following:
+
+- ``gpu_clk`` runs at 909 ps with the uncertainty and derates of 1.0 GHz. ``fab_clk`` and scan shift do not change.
+- The port budgets outside the block stay in picoseconds (fragment ports 450 ps, binner handshake 350 ps, AXI 500 ps, AHB-Lite 1.1 ns, ``gpu_rst_n`` 300 ps). The block's share of each cycle is 91 ps shorter, and the chip's share does not change.
+- The Liberty views, netlists, parasitics and SDC files of 1.5 replace those of 1.4. The SDC files of the grade are written at 909 ps in the port form of 1.4 (one file for each mode and corner), and the crossing bound in them is 909 ps.
+- The slice's own constraints give ``gpu_rst_n`` 709 ps outside the slice, the period less the 200 ps that the slice keeps, because the top spreads the reset to all eight slices. This matters only to a chip that places the slice on its own.
+- The cycle figures of the Interface chapter do not change. In nanoseconds the fragment latency bound becomes 9.09 ns and the raw drain 1,000 ns.
+- Finding E4 (Design review) applies to both grades and is not fixed in 1.5. After a fabric reset that meets a ``gpu_clk`` reset, the ``gpu_clk`` side can take the configuration copy of before the fabric reset, with ``CTRL.enable`` at 1, and accept a waiting descriptor. The chip must keep the binner from offering a tile after a fabric reset until software has written ``CTRL`` again.
 
 Views as run
 ------------

@@ -313,6 +313,52 @@ Budgets
    * - IR drop
      - slice 1%, top 2%
 
+Speed grades
+------------
+
+The block comes in two speed grades of the same RTL (release 1.1), ports, pins, pin order and outlines, so that a chip takes either grade with the same abstracts. Releases 1.0 to 1.4 are the 1.0 GHz grade. Release 1.5 is the 1.1 GHz grade, in which both levels are laid out again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - 1.0 GHz grade
+     - 1.1 GHz grade
+   * - ``gpu_clk`` period at SS, 0.63 V, 100 C
+     - 1,000 ps
+     - 909 ps
+   * - ``fab_clk``, scan shift
+     - 400 MHz, 100 MHz
+     - 400 MHz, 100 MHz
+   * - OCV, setup and hold uncertainty
+     - 5%, 30 ps, 8 ps
+     - 5%, 30 ps, 8 ps
+   * - fragment, binner, AXI and AHB-Lite port budgets outside the block
+     - 450, 350, 500 and 1,100 ps
+     - 450, 350, 500 and 1,100 ps
+   * - bound on the configuration crossings
+     - 1,000 ps
+     - 909 ps
+   * - ``gpu_rst_n`` outside the slice
+     - 800 ps
+     - 709 ps
+   * - slice link (``dn_*``, ``up_*``) outside the slice
+     - 550 ps
+     - 550 ps
+   * - scan ports in the functional mode, outside the block
+     - 500 ps at the top, 550 ps at the slice
+     - 500 ps at the top, 550 ps at the slice
+
+The port budgets of the Interface chapter are absolute, so the share of each cycle inside the block falls by 91 ps. The constraints take the period from ``GPU_PERIOD_PS`` (the sign-off configurations of the grade give 909), with 1,000 ps when it is not set, so that releases 1.0 to 1.4 are built from the same files as before. Two bounds follow the period. The crossings in ``cfg_cdc`` are bounded by one ``gpu_clk`` period, because the receiving side takes a held word at least one of its own periods after the request arrives and ``gpu_clk`` is the faster clock. The slice keeps 200 ps of each cycle for the register beside its ``gpu_rst_n`` pin, and the rest goes to the top's port budget and its spread to the farthest slice, so the slice's budget is the period less 200 ps. The slice link and the functional scan budgets stay in picoseconds, because they cover wires along the leg and out to the pins, which the faster grade does not shorten.
+
+The cycle figures stay as cycle counts (the 10-cycle fragment bound, 128-cycle classification, 1,100-cycle raw drain, and fragments and quads per 1,000 cycles). The testbench runs at the grade's period (``+period_ns``), and the workload energy is that of the same workload at that period.
+
+The slice of the grade is laid out by the method of 1.4 at the grade's period and needs nothing more. The top takes three changes, which ``runs/g11.rst`` derives from its failing paths:
+
+- After global route the leaves of the corner and port branches are balanced again on the global-route parasitics, the port branch's leaves to the latest of them, the port branch as a whole is padded to 5 ps before the mean of the top's registers, and timing is repaired again on the new arrivals (``flow/dione_rop/clock_routed.tcl``). Global route moved the arrivals of the tree by 30 to 70 ps against the placement estimates on which it was balanced, and the fragment inputs, whose budget is absolute, captured up to 72 ps before the budgets' reference.
+- Setup repair takes 1 % of period as worth 10 % of area, where its default price stopped with ends still missing, closes the ends within reach, and keeps every port buffer.
+- Each chain ends on the register nearest its ``scan_out`` buffer among those clocked within 10 ps of the chain's mean arrival, because the restitched chain otherwise ends on its earliest register, which drives a port and must meet the port skew limit of 5% of the period (45.45 ps at 909 ps).
+
 Spare cells
 -----------
 

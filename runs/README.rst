@@ -376,3 +376,93 @@ One row per run that reached a stage worth recording. Slack is at the slow corne
      - 0
      - 0
      - 5,607
+   * - `1.1 GHz grade, slice <g11.rst>`_ run 1
+     - working tree on 1449318 (be01b76)
+     - rop_slice-g11
+     - 909 ps, GDS, whole sign-off passed but the record
+     - +19.5
+     - 0
+     - +14.1
+     - 0
+     - 0
+     - 2,144
+   * - `1.1 GHz grade, top <g11.rst>`_ run A
+     - working tree on 1449318 (be01b76 with ``eco/rtl.patch``)
+     - dione_rop-g11
+     - global route at 909 ps
+     - -132.2 (router)
+     - -45,959 (router)
+     - not read
+     - 727 tracks
+     - not read
+     - not read
+   * - `1.1 GHz grade, top <g11.rst>`_ run B
+     - working tree on 1449318 (be01b76 with ``eco/rtl.patch``)
+     - dione_rop-g11
+     - balance after global route, GDS, partial sign-off failed setup
+     - -24.8
+     - -278
+     - not read
+     - not read
+     - not read
+     - not read
+   * - `1.1 GHz grade, top <g11.rst>`_ runs C to E
+     - working trees on 786760b (be01b76 with ``eco/rtl.patch``)
+     - dione_rop-g11
+     - effort and price through the environment, no change; price before the design was read, stopped
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+   * - `1.1 GHz grade, top <g11.rst>`_ run F
+     - working tree on 23aca44 (be01b76 with ``eco/rtl.patch``)
+     - dione_rop-g11
+     - lower price of area, port leaves to the latest, partial sign-off failed port buffers and port skew
+     - +8.1
+     - 0
+     - +2.6
+     - not read
+     - not read
+     - not read
+   * - `1.1 GHz grade, top <g11.rst>`_ run H
+     - working tree on 23aca44 (be01b76 with ``eco/rtl.patch``)
+     - dione_rop-g11
+     - port buffers kept, chain end near the mean, partial sign-off passed, own flat checks failed
+     - +8.7
+     - 0
+     - +9.3
+     - not read
+     - not read
+     - not read
+   * - `1.1 GHz grade, top <g11.rst>`_ runs I to L
+     - c815f02 and working trees on 30b03a4 (be01b76 with ``eco/rtl.patch``)
+     - dione_rop-g11
+     - slice scan outputs at 700 ps, pads before clock gates, slice taps, pads taken out; flat skew 100.3 to 131.1 ps
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+   * - `1.1 GHz grade, top <g11.rst>`_ run M
+     - 0840648 (be01b76 with ``eco/rtl.patch``)
+     - dione_rop-g11
+     - run H rebuilt, GDS, whole sign-off failed the goal on cell area (5,995.4 um2)
+     - +8.7
+     - 0
+     - +9.3
+     - not read
+     - 0
+     - 5,995
+   * - `1.1 GHz grade, top <g11.rst>`_ run N
+     - working tree on 5fbb040 (be01b76 with ``eco/rtl.patch``)
+     - dione_rop-g11
+     - no hold margin before routing, 2,660 hold buffers, not kept
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
