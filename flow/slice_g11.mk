@@ -112,7 +112,7 @@ slice-g11-grt: synth-slice
 	$(MAKE) --no-print-directory $(SLICE_G11_RESULTS)/1_2_yosys.v
 	$(call slice_g11_flow,$(SLICE_G11_VARIANT)) $(SLICE_G11_RESULTS)/5_1_grt.odb
 
-slice-g11-views: slice-g11-route
+slice-g11-views: slice-g11-route slice-r14-views
 	$(MAKE) --no-print-directory $(SLICE_G11_RESULTS)/6_final.odb
 	$(MAKE) --no-print-directory $(SLICE_G11_SPARES_RESULTS)/6_final.odb
 	$(MAKE) --no-print-directory $(SLICE_G11_VIEWS)/rop_slice.def $(SLICE_G11_VIEWS)/rop_slice_slow.lib \

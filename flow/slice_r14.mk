@@ -105,8 +105,8 @@ slice-r14-route: synth-slice
 	$(MAKE) --no-print-directory $(SLICE_R14_RESULTS)/5_2_route.odb
 
 # The chip's abstract of the slice must not change, so its LEF and pin order
-# are compared with those of 1.2.
-slice-r14-views: slice-r14-route
+# are compared with those of 1.2, which are built first where they are missing.
+slice-r14-views: slice-r14-route slice-eco2-views
 	$(MAKE) --no-print-directory $(SLICE_R14_RESULTS)/6_final.odb
 	$(MAKE) --no-print-directory $(SLICE_R14_SPARES_RESULTS)/6_final.odb
 	$(MAKE) --no-print-directory $(SLICE_R14_VIEWS)/rop_slice.def $(SLICE_R14_VIEWS)/rop_slice_slow.lib \
