@@ -33,3 +33,57 @@ proc repair_prices {} {
     set_opt_config -area_per_period $::env(REPAIR_AREA_PER_PERIOD) -close_reachable 1 -keep_port_buffers 1
   }
 }
+
+# Hold buffers that the routed layout no longer needs. Each buffer whose
+# worst hold path keeps `keep` at every corner without it is taken out, one
+# at a time on the current timing: the fast corner's early delay of the
+# buffer against that corner's slack, its slow corner's late delay against
+# the slack of the others, which over-states the delay there. The router then
+# takes the changed nets again and the extraction follows.
+proc trim_hold_buffers {corners keep rules} {
+  follow_edits
+  set removed 0
+  set kept 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![string match hold* $name]} {
+      continue
+    }
+    set out [get_pins $name/Y]
+    set in [get_pins $name/A]
+    if {[catch {
+      set early [expr {max([get_property $out arrival_min_rise] - [get_property $in arrival_min_rise], \
+        [get_property $out arrival_min_fall] - [get_property $in arrival_min_fall])}]
+      set late [expr {max([get_property $out arrival_max_rise] - [get_property $in arrival_max_rise], \
+        [get_property $out arrival_max_fall] - [get_property $in arrival_max_fall])}]
+    }]} {
+      # no arrival through it (an untimed branch): kept
+      incr kept
+      continue
+    }
+    set ok 1
+    foreach corner $corners {
+      set paths [find_timing_paths -through $out -path_delay min -corner $corner -group_path_count 1]
+      if {![llength $paths]} {
+        set ok 0
+        break
+      }
+      set slack [get_property [lindex $paths 0] slack]
+      set delay [expr {$corner eq "fast" ? $early : $late}]
+      if {$slack - $delay < $keep} {
+        set ok 0
+        break
+      }
+    }
+    if {$ok} {
+      remove_buffers [list $name]
+      incr removed
+    } else {
+      incr kept
+    }
+  }
+  puts "trim: removed $removed hold buffers, kept $kept"
+  set result [follow_edits -detailed -extract_args [list -ext_model_file $rules]]
+  puts "trim: routed again, [dict get $result violations] router violations"
+  extract_routed $rules
+}
