@@ -39,7 +39,13 @@ G11_HOLD_MARGIN ?= 5
 G11_SETUP_MARGIN ?= 40
 G11_HOLD_CORNERS = slow typ fast
 G11_AREA_PER_PERIOD = 10
-G11_HOLD = GPU_PERIOD_PS=$(G11_PERIOD_PS) REPAIR_AREA_PER_PERIOD=$(G11_AREA_PER_PERIOD) LAYOUT_DIR=$(LAYOUT_DIR) PLATFORM_DIR=$(PLATFORM_DIR) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+# Hold buffers of the tree and global route whose paths keep 10 ps at every
+# corner of the routed extraction without them are taken out before the
+# routed repair: global route padded for arrivals that its own balance and
+# routing then moved, and on run M 1,780 of 2,508 hold buffers lay on paths
+# with 40 ps or more at FF (runs/g11.rst, run P).
+G11_TRIM_KEEP ?= 10
+G11_HOLD = GPU_PERIOD_PS=$(G11_PERIOD_PS) REPAIR_AREA_PER_PERIOD=$(G11_AREA_PER_PERIOD) HOLD_TRIM_KEEP=$(G11_TRIM_KEEP) LAYOUT_DIR=$(LAYOUT_DIR) PLATFORM_DIR=$(PLATFORM_DIR) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
   HOLD_THREADS=$(LAYOUT_THREADS) HOLD_MARGIN=$(G11_HOLD_MARGIN) SETUP_MARGIN=$(G11_SETUP_MARGIN) HOLD_CORNERS='$(G11_HOLD_CORNERS)' \
   HOLD_LIBS_slow='$(call view_libs,SS) $(SLICE_G11_VIEWS)/rop_slice_slow.lib' \
   HOLD_LIBS_typ='$(call view_libs,TT) $(SLICE_G11_VIEWS)/rop_slice_typ.lib' \
@@ -56,7 +62,7 @@ G11_RECOVER = GPU_PERIOD_PS=$(G11_PERIOD_PS) LAYOUT_DIR=$(LAYOUT_DIR) RCX_RULES=
 
 $(G11_RESULTS)/hold.sha256: FORCE
 	$(call stamp,$(G11_RESULTS)/5_2_route.odb flow/hold/routed.tcl flow/power/recover.tcl $(LAYOUT_TOOL_FILES),\
-	  $(G11_HOLD_MARGIN) $(G11_SETUP_MARGIN) $(G11_HOLD_CORNERS) $(G11_AREA_PER_PERIOD) $(G11_SWAP_SLACK) $(G11_KEEP_SLACK) $(G11_RECOVER_STEPS))
+	  $(G11_HOLD_MARGIN) $(G11_SETUP_MARGIN) $(G11_HOLD_CORNERS) $(G11_AREA_PER_PERIOD) $(G11_TRIM_KEEP) $(G11_SWAP_SLACK) $(G11_KEEP_SLACK) $(G11_RECOVER_STEPS))
 
 $(G11_RESULTS)/6_1_fill.odb: $(G11_RESULTS)/hold.sha256
 	rm -f $(G11_RESULTS)/6_*

@@ -30,6 +30,13 @@ extract_routed $::env(RCX_RULES)
 report_hold routed
 
 set block [ord::get_db_block]
+# Hold buffers put in before routing for arrivals that later moved are taken
+# out first where the routed layout keeps HOLD_TRIM_KEEP of hold without them
+# (functional mode, whose paths include the scan links).
+if {[info exists ::env(HOLD_TRIM_KEEP)] && $::env(HOLD_MODE) eq "func"} {
+  trim_hold_buffers $::env(HOLD_CORNERS) $::env(HOLD_TRIM_KEEP) $::env(RCX_RULES)
+  report_hold trimmed
+}
 set before [llength [$block getInsts]]
 repair_routed $::env(HOLD_MARGIN) $::env(SETUP_MARGIN) $::env(RCX_RULES)
 report_hold repaired
