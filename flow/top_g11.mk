@@ -130,16 +130,20 @@ G11_CHECKS = $(SLICE_G11_GRADE) CHECKS_BUILD=$(BUILD)/checks-1.5 CHECK_NETLIST_r
   CHECK_MAX_SKEW=$(G11_MAX_SKEW) \
   RESET_X_TOP_FILES='$(wildcard rtl/lib/*.sv) $(wildcard rtl/slice/*.sv) $(addprefix $(ECO_SRC)/,$(wildcard rtl/top/*.sv))'
 
+# Each check runs though an earlier one failed, and the target fails at the end
+# if any did, so that one failure does not hide the others.
 g11-checks: eco-sources
-	$(MAKE) --no-print-directory -k checks $(G11_CHECKS)
-	$(MAKE) --no-print-directory spares-check SPARES_LEVEL=rop_slice SPARES_DEF_rop_slice=$(SLICE_G11_VIEWS)/rop_slice.def
+	@failed=0; \
+	$(MAKE) --no-print-directory -k checks $(G11_CHECKS) || failed=1; \
+	$(MAKE) --no-print-directory spares-check SPARES_LEVEL=rop_slice SPARES_DEF_rop_slice=$(SLICE_G11_VIEWS)/rop_slice.def || failed=1; \
 	$(MAKE) --no-print-directory spares-check SPARES_LEVEL=dione_rop SPARES_DEF_dione_rop=$(G11_VIEWS)/dione_rop.def \
-	  SPARES_LEFS_dione_rop='$(SPARES_CELL_LEFS) $(SPARES_SRAM_LEF) $(SLICE_G11_VIEWS)/rop_slice.lef'
-	$(MAKE) --no-print-directory bumps-check BUMPS_DEF=$(G11_VIEWS)/dione_rop.def
+	    SPARES_LEFS_dione_rop='$(SPARES_CELL_LEFS) $(SPARES_SRAM_LEF) $(SLICE_G11_VIEWS)/rop_slice.lef' || failed=1; \
+	$(MAKE) --no-print-directory bumps-check BUMPS_DEF=$(G11_VIEWS)/dione_rop.def || failed=1; \
 	$(MAKE) --no-print-directory hold-count HOLD_COUNT_LEVEL=rop_slice HOLD_COUNT_DEF=$(SLICE_G11_VIEWS)/rop_slice.def \
-	  HOLD_COUNT_LIMIT=400
+	    HOLD_COUNT_LIMIT=400 || failed=1; \
 	$(MAKE) --no-print-directory hold-count HOLD_COUNT_LEVEL=dione_rop HOLD_COUNT_DEF=$(G11_VIEWS)/dione_rop.def \
-	  HOLD_COUNT_LIMIT=1500
+	    HOLD_COUNT_LIMIT=1500 || failed=1; \
+	test $$failed -eq 0
 
 # hand-off views of release 1.5
 G11_HANDOFF_OUT ?= $(BUILD)/handoff-1.5
