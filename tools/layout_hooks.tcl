@@ -34,11 +34,11 @@ proc repair_prices {} {
   }
 }
 
-# Hold buffers that the routed layout no longer needs. Each buffer whose
-# worst hold path keeps `keep` at every corner without it is taken out, one
-# at a time on the current timing: the fast corner's early delay of the
-# buffer against that corner's slack, its slow corner's late delay against
-# the slack of the others, which over-states the delay there. The router then
+# Hold buffers that the routed layout no longer needs. Each buffer off the
+# ports' nets whose worst hold path keeps `keep` at every corner without it
+# is taken out, one at a time on the current timing: the fast corner's
+# early delay of the buffer against that corner's slack, its slow corner's
+# late delay against the slack of the others, which over-states it there. The router then
 # takes the changed nets again and the extraction follows.
 proc trim_hold_buffers {corners keep rules} {
   follow_edits
@@ -47,6 +47,18 @@ proc trim_hold_buffers {corners keep rules} {
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
     if {![string match hold* $name]} {
+      continue
+    }
+    # one that touches a port's net stays: it may be the port's only buffer
+    set on_port 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [llength [$net getBTerms]]} {
+        set on_port 1
+      }
+    }
+    if {$on_port} {
+      incr kept
       continue
     }
     set out [get_pins $name/Y]
