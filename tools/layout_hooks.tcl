@@ -52,6 +52,9 @@ proc trim_hold_buffers {corners keep rules} {
     # one that touches a port's net stays: it may be the port's only buffer
     set on_port 0
     foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} {
+        continue
+      }
       set net [$iterm getNet]
       if {$net ne "NULL" && [llength [$net getBTerms]]} {
         set on_port 1
