@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the requirements and the plan, and again later from the requirements and the plan alone. Each finding below was worked through as a concrete case, and the plan was fixed where the case held. The last column names the testbench run (``+test=NAME`` of the top-level testbench) or the layout run that covers the finding. Findings E1 to E3 were traced in the released 1.0 RTL against the Interface chapter and are handled in release 1.1. Findings L1 to L3 come from the review of the release 1.2 layouts and are handled in release 1.3. Findings J1 to J6 come from the review of release 1.3 and are handled in release 1.4. Findings K1 to K4 come from the review of release 1.4 and are handled in release 1.5. Finding E4 was traced in the RTL of 1.0 and 1.1 when the testbench first ran at the period of the 1.1 GHz grade.
+The design review of the plan lists findings made from the requirements and the plan alone. Each finding below was worked through as a concrete case, and the plan was fixed where the case held. The last column names the testbench run (``+test=NAME`` of the top-level testbench) or the layout run that covers the finding. Findings E1 to E3 were traced in the released 1.0 RTL against the Interface chapter and are handled in release 1.1. Findings L1 to L3 come from the review of the release 1.2 layouts and are handled in release 1.3. Findings J1 to J6 come from the review of release 1.3 and are handled in release 1.4. Findings K1 to K4 come from the review of release 1.4 and are handled in release 1.5. Finding E4 was traced in the RTL of 1.0 and 1.1 when the testbench first ran at the period of the 1.1 GHz grade.
 
 .. list-table::
    :header-rows: 1
@@ -171,11 +171,11 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - The top's leaves are balanced on placement estimates, and the routed spread of a branch is about twice the estimate. A balance on global-route or routed parasitics was not tried.
      - low
      - The 1.5 top balances the leaves of its corner and port branches again after global route on its parasitics, pads the port branch as a whole to 5 ps before the mean, and repairs timing again (``flow/dione_rop/clock_routed.tcl``). ``runs/g11.rst`` gives the spread on each estimate, the routed spread and the clock power.
-     - ``make g11-checks`` (flat skew at most 90 ps, missed at 96.2 ps at SS), sign-off clocks of ``dione_rop-g11``
+     - ``make g11-checks`` (flat skew at most 90 ps, missed at 96.3 ps at SS on the released top), sign-off clocks of ``dione_rop-g11``
    * - K3
      - ``make signoff`` took 3 h 13 min for eight configurations, three judgements at a time, and each release adds two.
      - low
-     - The layouts are built one at a time and each judgement starts as soon as its layout is built, at most three at once by lock files, so building, judging and the checks overlap. The release run of 1.5, which has not been made yet, gives the time of the ten configurations.
+     - The layouts are built one at a time and each judgement starts as soon as its layout is built, at most three at once by lock files, so building, judging and the checks overlap. The release run of 1.5 from a clean checkout of 1cc7397 built and judged all ten configurations and ran the project's own checks in 2 h 55 min 20 s, with the layouts built in 33 minutes (``runs/release.rst``).
      - the release run of ``make signoff``
    * - K4
      - Two cases that a functional reading reached have no testbench run: both fragment ports sending into one busy slice, fragments that write no pixel among them, and a buffer whose every block was captured before the encoder's wait state.

@@ -466,3 +466,23 @@ One row per run that reached a stage worth recording. Slack is at the slow corne
      - not read
      - not read
      - not read
+   * - `1.1 GHz grade, top <g11.rst>`_ run O
+     - working tree on 8b99720 (be01b76 with ``eco/rtl.patch``)
+     - dione_rop-g11
+     - one repair at global route after the balance, 2,030 hold buffers there, -90.5 ps; stopped at global route
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+   * - `1.1 GHz grade, top <g11.rst>`_ run P
+     - 4c791c8 (be01b76 with ``eco/rtl.patch``), release clone
+     - dione_rop-g11
+     - hold buffers trimmed on the routed layout, 1,379 hold buffers; release run passed
+     - +4.1
+     - 0
+     - +9.3
+     - not read
+     - 0
+     - 5,886

@@ -56,6 +56,22 @@ Runs I to L changed the slice and so the top's tree, and each tree came out wors
 
 Run N: run M with no hold margin before routing, so that the routed stage repairs on the extraction. Global route still inserted 2,425 buffers and the routed stage 151 (2,660 in all), because the port branch came 1.5 ps after the mean instead of 5 ps before it. Run M is kept.
 
+Where the hold buffers of run M lie: each of its 2,508 hold buffers was timed on sign-off's extraction of run M, the worst hold path through it at FF and at SS in the functional mode (an ad-hoc script in the working build, not kept). At FF 1,780 of them lie on paths with 40 ps of hold or more, 534 on paths with 30 to 40 ps, and 21 under 20 ps; at SS 2,498 lie on paths with 40 ps or more. By the start of that path, 918 lie on paths from registers of the distributor, 537 from fragment inputs, 451 from the tile sequencer, 327 from the write packer (206 of them on its scan links), 113 from the configuration crossing, 143 from AXI, AHB-Lite, binner, reset and scan inputs and 14 from other registers; 5 lie on no timed path; 253 of all end on a scan input. A typical one, ``u_tile_seq.tile_payload_base[14]`` on the port branch (221.8 ps at FF) into ``u_tile_seq.payload_addr[14]`` on a padded leaf of the corner branch (262.4 ps), passes three ``BUFx4`` hold buffers of 16.6 ps each and keeps 43.4 ps. The global-route stage of run M repaired hold before the balance that follows it: 94 ends failed its margin of 10 ps, and it inserted 1,482 hold buffers on the tree of that moment, whose corner leaves spread over 69 ps; the balance then moved the leaves and the repair after it inserted 891 more. The buffers of the first repair were not taken out once the arrivals they were sized for had moved.
+
+Run O: the global-route stage makes no repair of its own (``SKIP_INCREMENTAL_REPAIR``), and the repair of design rules and timing runs once, after the balance. It inserted 2,030 hold buffers at once, for 129 ends under the margin, and setup at global route ended at -90.5 ps (``scan_out[2]``, -95.4 ps), against -1.8 ps in run M. Repair on the balanced tree needs as many buffers as the two repairs of run M together, so the need at global route is real on its estimate, and the surplus appears only against the routed extraction. Run O was stopped at global route and its change taken back.
+
+Run P: the routed stage takes out, before its own repair, each hold buffer whose worst hold path keeps 10 ps at SS, TT and FF without it (``trim_hold_buffers`` in ``tools/layout_hooks.tcl``, ``HOLD_TRIM_KEEP`` in ``flow/hold/routed.tcl``, ``G11_TRIM_KEEP`` in ``flow/top_g11.mk``): at FF against the buffer's early delay, at SS and TT against its late delay at SS, which over-states it there. The router then takes the changed nets again, and the routed repair follows on the new extraction as before. Tried on the routed layout of run M (before the routed stage, 2,202 hold buffers):
+
+.. code-block:: text
+
+   keep    taken out   kept    put back by the routed repair   hold buffers   cell area before spares
+   run M   -           2,202   306                             2,508          5,920.8 um2
+   10 ps   1,649       553     849                             1,402          5,812.6 um2
+   20 ps   1,409       793     564                             1,357          5,817.0 um2 (movable area, +4.3)
+    5 ps   1,810       392     1,116                           1,508          5,815.0 um2 (movable area, +2.3)
+
+With 5 ps the estimate left hold at -6.2 ps and the repair put back more than it saved. The buffers that the routed repair puts back are its padding of ends that meet hold narrowly, for coupling and variation (775 ends at 10 ps). A fourth trial also gave the routed repair its recovery of area for setup slack: in the functional mode it gained 1 um2, and in the shift mode, where the functional paths lie under the shift clock, it took 363 um2 on paths that the functional mode needs, so it was stopped and is not used. The flow keeps 10 ps. In the release run of 1cc7397 the trim had taken out the hold buffers of four fragment inputs (``frag0_color[0]``, ``frag0_color[5]``, ``frag0_color[11]``, ``frag1_mask[0]``) that were the only buffers between the port and its logic, and the sign-off command's port-buffer check failed on them. Since 4c791c8 the trim keeps every hold buffer on a port's net (35 of the 2,202). The released layout of run P then holds 1,379 hold buffers: 1,639 of 2,202 taken out, 563 kept and 816 put back by the routed repair, and its cell area is 5,886.4 um2 with the spares. In the trial on run M, hold buffers after the trim were: 1,241 ``BUFx2`` and delay cells (``HB1xp67`` to ``HB3xp67``), 13 ``BUFx3``, 135 ``BUFx4`` and 13 larger ones, 95.5 um2 in all against 203.2 um2 in run M.
+
 Clock balance on routed estimates
 ---------------------------------
 
@@ -73,7 +89,16 @@ Global route widened the corner's leaves from 52 to 69 ps and moved them 119 ps 
 Sign-off
 --------
 
-Whole runs of the sign-off command on the layouts of run 1 and run M, with their records in ``runs/signoff.csv`` (flow of 0840648):
+Release runs of the sign-off command (``runs/release.rst``) on the layouts of run 1 (slice) and run P (top, 4c791c8), in a clean clone:
+
+.. code-block:: text
+
+   SIGNOFF PASS rop_slice-g11: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS dione_rop-g11: 31 passed; not applicable: antenna, rebuilt, faults
+
+Both reports hold ``"release": true``. The top meets its goals: cell area 5,886.35 um2 against at most 5,890, workload energy 1,799.38 nJ against at most 1,910.96 (1,855.31 in 1.4), and the period of 909 ps; setup +4.1 ps at SS and hold +9.3 ps at FF.
+
+Earlier whole runs of the working build on the layouts of run 1 and run M, with their records in ``runs/signoff.csv`` (flow of 0840648):
 
 .. code-block:: text
 
@@ -83,7 +108,7 @@ Whole runs of the sign-off command on the layouts of run 1 and run M, with their
 
 Every check of the top but its goal on cell area passed: slack at every corner and mode, clocks with port skew, electrical, power, IR drop, routing, DRC on the default sample, LVS, the bench at 909 ps (16 items), mutants and the goals on the period (909 ps) and the workload energy (1,799.91 nJ against at most 1,910.96). The cell area is 6.9% above that of 1.4 against the grade's 5%. The 2,508 hold buffers and the repair at a lower price of area account for it.
 
-Figures of 1.4 and 1.5 from the whole runs (``make g11-table``, ``scripts/release_table.py``). The 1.4 columns come from the working build's runs of ``rop_slice-r14`` and ``dione_rop-r14``, whose DEF files equal those of the 1.4 release. Slack is that of sign-off with the slice's timing models.
+Figures of 1.4 and 1.5 from the release runs (``scripts/release_table.py``, the recipe of ``make g11-table`` with the release reports). The 1.4 columns come from the runs of ``rop_slice-r14`` and ``dione_rop-r14`` in ``make signoff`` of the 1.5 release, whose DEF files equal those of the 1.4 release; the 1.5 columns from the release runs of ``rop_slice-g11`` and ``dione_rop-g11`` (the slice of run 1, the top of run P at 4c791c8). Slack is that of sign-off with the slice's timing models.
 
 .. list-table::
    :header-rows: 1
@@ -97,12 +122,12 @@ Figures of 1.4 and 1.5 from the whole runs (``make g11-table``, ``scripts/releas
      - 11,211
      - 11,178
      - 32,999
-     - 35,263
+     - 34,134
    * - cells of layout: hold repair
      - 324
      - 239
      - 739
-     - 2,508
+     - 1,379
    * - cells of layout: setup repair
      - 532
      - 590
@@ -137,37 +162,37 @@ Figures of 1.4 and 1.5 from the whole runs (``make g11-table``, ``scripts/releas
      - 222.47
      - 214.34
      - 1855.31
-     - 1799.91
+     - 1799.38
    * - cell area, um2
      - 2,142.09
      - 2,143.52
      - 5,607.23
-     - 5,995.37
+     - 5,886.35
    * - power, mW
      - 24.688
      - 25.961
      - 205.888
-     - 218.005
+     - 217.942
    * - power without the blocks and SRAMs inside, mW
      - 1.378
      - 1.585
      - 8.385
-     - 10.315
+     - 10.251
    * - leakage, clock power, mW
      - 0.571, 0.598
      - 0.572, 0.744
      - 0.351, 2.202
-     - 0.615, 2.480
+     - 0.604, 2.479
    * - setup, func, SS / TT / FF, ps
      - +17.4 / +68.7 / +91.1
      - +19.5 / +68.6 / +93.0
      - +36.8 / +154.4 / +204.4
-     - +8.7 / +86.1 / +127.8
+     - +4.1 / +85.1 / +128.1
    * - setup, shift, SS / TT / FF, ps
      - +4177.3 / +4440.7 / +4579.3
      - +4256.4 / +4489.8 / +4615.0
      - +811.0 / +877.5 / +911.7
-     - +731.5 / +793.4 / +828.1
+     - +732.1 / +793.8 / +828.1
    * - hold, func, SS / TT / FF, ps
      - +32.5 / +19.4 / +12.8
      - +39.8 / +24.3 / +14.1
@@ -182,7 +207,7 @@ Figures of 1.4 and 1.5 from the whole runs (``make g11-table``, ``scripts/releas
      - 19.9, 12.2
      - 11.0, 5.9
      - 83.5, 53.2
-     - 71.8, 56.1
+     - 71.8, 55.9
    * - static IR drop, worst net
      - 0.369%
      - 0.386%
@@ -192,7 +217,7 @@ Figures of 1.4 and 1.5 from the whole runs (``make g11-table``, ``scripts/releas
      - 88,193, 130,139
      - 88,630, 130,187
      - 553,850, 464,799
-     - 549,138, 456,717
+     - 547,948, 453,006
    * - DRC windows judged, markers
      - 36 of 80, 0
      - 36 of 80, 0
@@ -209,5 +234,15 @@ The project's own checks on run M (``make g11-checks`` and the spare, bump and h
 
 Flat hold is +9.6 ps at FF, flat setup at FF +129.2 ps, and the skew at FF 81.5 ps. The slice holds 239 hold buffers (at most 400).
 
-Not run: the release run from a clean checkout, the release runs of both configurations, further DRC draws, and a flow with the hold buffers, the area and the flat ends of the top closed. The handoff of 1.5 was written once in the working build (``make g11-handoff``, 2 min 44 s), with its SDC files at 909 ps and every readback clean.
+The project's own checks on run P (``make g11-checks`` at 4c791c8 in the release clone): scan shift through every chain, the four-state reset run, the floorplan figures, the SLVT share (1.0% in the slice, 15.5% at the top, 5.0% over the die), the rules reports, the bump points, the spare checks (worst reach 18.5 and 27.1 um) and both hold-buffer counts (239 and 1,379) passed. Two targets of the grade still fail:
 
+.. code-block:: text
+
+   flat timing, SS, func     setup: worst slack -16.3 ps, 13 violating endpoints (scan_out[2], then u_distributor.g_queue[3].head[40] -8.1 ps ...)
+   clock skew, SS            gpu_clk: 35807 flip-flops, insertion 423.5 to 519.8 ps, skew 96.3 ps (FAIL against 90)
+
+Flat hold is +23.1 ps at SS and +9.6 ps at FF, flat setup at FF +141.7 ps, and the skew at FF 81.5 ps.
+
+Both misses come from the slices' registers, which the top's tree clocks late against its own at SS. ``scan_out[2]`` launches at the far slice's last chain register at 483.7 ps, 58 ps after the budgets' reference register (425.4 ps), and the flat skew runs from a mode-table register behind a clock gate at the top (423.5 ps) to a register of ``u_slice1`` (519.8 ps). The fix named for them is a stronger tap in front of each slice (``BUFx2`` now), sized on the routed layout so that the slices' latest registers come some 10 to 20 ps earlier, with the hold of the paths between the top and the slices repaired after it. Run K tried such a sizing before routing on another tree, where the top's latest register lay later and every tap went to the weakest size. It was not run on the released layout.
+
+Not run: a routed sizing of the slice taps, further DRC draws, and ``make signoff`` again from a clean checkout of 4c791c8 (``runs/release.rst``). The working build's whole run of ``dione_rop-g11`` is that of run M; the release runs judged run P.

@@ -308,3 +308,57 @@ Not run
 - The top's branches are balanced on placement estimates. The routed spread is about twice that, and the die's flat skew at SS is 86.8 ps against the 90 ps target.
 - The ``fab_clk`` registers that capture from the AHB-Lite ports are not on a branch of their own.
 - The power check reads leakage at its default corner (TT). No ``[[fault]]`` is planted.
+
+Release 1.5
+-----------
+
+Release 1.5 is the 1.1 GHz grade of the block (``runs/g11.rst``): both levels of 1.4 laid out again at a ``gpu_clk`` of 909 ps, with the RTL, ports, pins, pin order and outlines of 1.4. ``make signoff`` now builds the layouts one at a time in a chain (slices first) and starts each judgement once its layout is built, three at a time (finding K3).
+
+Two runs from fresh clones were stopped early. The first, of 7ebb69c, stopped two minutes in: the 1.4 slice's build compares its LEF with that of the 1.2 slice, which the new order had not built yet; the 1.4 and 1.5 slice builds now build the slice they compare with first (5e141a1). The second, of 5e141a1, was stopped after 20 minutes, when the trim of hold buffers (run P of ``runs/g11.rst``) was added to the 1.5 top's flow.
+
+The third run, from a fresh clone of 1cc7397 with an empty build folder and an empty home, printed:
+
+.. code-block:: text
+
+   make signoff (19:07:11 to 22:02:31 UTC, 2 h 55 min 20 s; builds and judgements 10,520 s)
+   SIGNOFF PASS rop_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS rop_slice-r14: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS rop_slice-g11: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS rop_slice-eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS dione_rop: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS dione_rop-eco1: 31 passed; not applicable: antenna, rebuilt, faults
+   SIGNOFF PASS dione_rop-r14: 31 passed; not applicable: antenna, rebuilt, faults
+   SIGNOFF PASS dione_rop-r13: 31 passed; not applicable: antenna, rebuilt, faults
+   SIGNOFF FAIL dione_rop-g11 (not signed off): 30 passed; failed: electrical; not applicable: antenna, rebuilt, faults
+           fail port_buffers: 4 ports meet logic with no buffer or pad between: frag0_color[0], frag0_color[11], frag0_color[5], frag1_mask[0]
+   SIGNOFF PASS dione_rop-eco2: 31 passed; not applicable: antenna, rebuilt, faults
+   signoff: passed rop_slice dione_rop dione_rop-eco1 rop_slice-eco2 dione_rop-eco2 dione_rop-r13 rop_slice-r14 dione_rop-r14 rop_slice-g11, not signed off dione_rop-g11 (FAIL) checks (FAIL)
+
+The layouts took 33 minutes to build, 15 of them the 1.5 top (``build/signoff/built``), and the CI run of the same commit shared the machine for its first 17 minutes. The DEF files of 1.0 to 1.4 equal those of the 1.4 release byte for byte (nine files: ``rop_slice``, its floorplan, ``dione_rop``, ``dione_rop-eco1``, ``rop_slice-eco2``, ``dione_rop-eco2``, ``dione_rop-r13``, ``rop_slice-r14``, ``dione_rop-r14``), the 1.5 slice's DEF equals that of the working build's whole run, and its LEF and pin order equal those of 1.4.
+
+The 1.5 top of this run passed every check of the sign-off command but one, goals included (cell area 5,887.1 um2 against at most 5,890; setup +5.0 ps, hold +9.3 ps, 217.93 mW, 1,799.28 nJ). The trim of run P had taken out four hold buffers that were the only buffers of their fragment input ports, and the port-buffer check failed on them. The project's own checks passed on the layouts of every release up to 1.4. On 1.5 they failed flat setup at SS (-28.9 ps on ``scan_out[2]``, 14 ends) and the flat skew at SS (96.3 ps against 90), and passed scan shift through every chain, the four-state reset run, the SLVT share, the floorplan figures and the rules reports. The recipe of ``make g11-checks`` at 1cc7397 stopped at the first failure, so its spare, bump and hold-buffer checks were run by hand in the clone with the same commands (``SPARES PASS`` at both levels, worst reach 18.5 and 27.1 um; ``BUMPS PASS``; ``HOLD BUFFERS PASS rop_slice: 239 of at most 400``, ``HOLD BUFFERS PASS dione_rop: 1402 of at most 1500``); since 1a0d549 the recipe runs them all and fails at the end.
+
+The trim was then made to keep every hold buffer on a port's net (8aaec08, and 4c791c8, whose first form read the supply pins too and kept every buffer). In the same clone, pulled to 4c791c8, ``make g11-views g11-final-rules`` laid the 1.5 top out again (22:21 to 22:34 UTC): the trim took out 1,639 of 2,202 hold buffers and kept 563, 35 of them on a port's net, and the routed repair put 816 back. The slice's files did not change. The sign-off command then judged both 1.5 configurations with the release bars, one after the other:
+
+.. code-block:: text
+
+   signoff run signoff/rop_slice-g11.toml --release -j 8 --out build/signoff/release-rop_slice-g11
+   SIGNOFF PASS rop_slice-g11: 30 passed; not applicable: antenna, rebuilt, levels, faults   (22:21:51 to 22:31:47 UTC)
+   signoff run signoff/dione_rop-g11.toml --release -j 10 --out build/signoff/release-dione_rop-g11
+   SIGNOFF PASS dione_rop-g11: 31 passed; not applicable: antenna, rebuilt, faults            (22:37:14 to 23:10:07 UTC)
+
+Both reports hold ``"release": true``. The top's goals passed: cell area 5,886.35 um2 (at most 5,890), workload energy 1,799.38 nJ (at most 1,910.96), period 909 ps; setup +4.1 ps at SS and hold +9.3 ps at FF; its record check compared with the figures of run M in ``runs/signoff.csv`` within 2%.
+
+``make g11-checks`` at 4c791c8 on the new top, in the same clone: scan shift through every chain, the four-state reset run, the SLVT share (15.5% at the top, 1.0% in the slice, 5.0% over the die), the floorplan figures, the rules reports, the spare checks (worst reach 18.5 and 27.1 um), the bump points and both hold-buffer counts (``HOLD BUFFERS PASS rop_slice: 239 of at most 400``, ``HOLD BUFFERS PASS dione_rop: 1379 of at most 1500``) passed. Two targets of the grade failed: flat setup at SS in the functional mode, -16.3 ps on ``scan_out[2]`` and 13 ends, among them the distributor's queue heads (-8.1 and -7.0 ps), and the flat skew at SS, 96.3 ps against 90 (81.5 ps at FF; the limit of 100 ps holds). Flat hold is +23.1 ps at SS and +9.6 ps at FF.
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+In the same clone at 4c791c8, ``make handoff`` wrote the views of releases 1.0 to 1.5 from 22:59 to 23:06 UTC. A first start at 22:45 laid out again the tops of 1.2 and 1.3, whose stages read the changed tools file, and was stopped during the 1.4 top, so that no file was written while the 1.5 top was being judged; the second laid out the 1.4 top again. Their DEF files still equal those of the 1.4 release byte for byte (all nine compared after it). Every SDC readback printed no warning, among them the six port-form files of the 1.5 top, with ``gpu_clk`` at 909 ps (2 clocks, 231 inputs, 267 outputs), and every scan chain description matched the scan shift simulation of its release (``scan description: PASS rop_slice, 4 chains, 3436 flip-flops as flushed`` and ``scan description: PASS dione_rop, 6 chains, 36092 flip-flops as flushed``, six times each). ``build/handoff-1.5`` holds both 1.5 levels with their lists of spares. The views are not committed.
+
+Not run
+~~~~~~~
+
+- ``make signoff`` was not run again from a clean checkout of 4c791c8; the 1.5 top that the release bars judged was laid out in the clone of 1cc7397 after the pull, and the other nine configurations keep the judgements of that run.
+- The DRC sample of the 1.5 layouts is the sign-off command's default; no further draw was made.
+- The flat setup and the flat skew of the 1.5 top, above, stay open (README, Open items).
