@@ -245,4 +245,4 @@ Flat hold is +23.1 ps at SS and +9.6 ps at FF, flat setup at FF +141.7 ps, and t
 
 Both misses come from the slices' registers, which the top's tree clocks late against its own at SS. ``scan_out[2]`` launches at the far slice's last chain register at 483.7 ps, 58 ps after the budgets' reference register (425.4 ps), and the flat skew runs from a mode-table register behind a clock gate at the top (423.5 ps) to a register of ``u_slice1`` (519.8 ps). The fix named for them is a stronger tap in front of each slice (``BUFx2`` now), sized on the routed layout so that the slices' latest registers come some 10 to 20 ps earlier, with the hold of the paths between the top and the slices repaired after it. Run K tried such a sizing before routing on another tree, where the top's latest register lay later and every tap went to the weakest size. It was not run on the released layout.
 
-Not run: a routed sizing of the slice taps, further DRC draws, and ``make signoff`` again from a clean checkout of 4c791c8 (``runs/release.rst``). The working build's whole run of ``dione_rop-g11`` is that of run M; the release runs judged run P.
+Not run: a routed sizing of the slice taps, further DRC draws, and ``make signoff`` again from a clean checkout of 4c791c8 (``runs/release.rst``). The working build's whole run of ``dione_rop-g11`` is that of run M; the release runs judged run P, and the rows of ``runs/signoff.csv`` that the layout moves (slack, power, wire length, cell area) were renewed on run P by partial runs with ``--record`` in the release clone (``--only size,slack,power,routing,goals,ir`` and ``--only placement``; the first failed its goals, whose energy needs the bench, which it left out).

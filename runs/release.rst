@@ -334,7 +334,7 @@ The third run, from a fresh clone of 1cc7397 with an empty build folder and an e
    SIGNOFF PASS dione_rop-eco2: 31 passed; not applicable: antenna, rebuilt, faults
    signoff: passed rop_slice dione_rop dione_rop-eco1 rop_slice-eco2 dione_rop-eco2 dione_rop-r13 rop_slice-r14 dione_rop-r14 rop_slice-g11, not signed off dione_rop-g11 (FAIL) checks (FAIL)
 
-The layouts took 33 minutes to build, 15 of them the 1.5 top (``build/signoff/built``), and the CI run of the same commit shared the machine for its first 17 minutes. The DEF files of 1.0 to 1.4 equal those of the 1.4 release byte for byte (nine files: ``rop_slice``, its floorplan, ``dione_rop``, ``dione_rop-eco1``, ``rop_slice-eco2``, ``dione_rop-eco2``, ``dione_rop-r13``, ``rop_slice-r14``, ``dione_rop-r14``), the 1.5 slice's DEF equals that of the working build's whole run, and its LEF and pin order equal those of 1.4.
+The layouts took 33 minutes to build, 15 of them the 1.5 top (``build/signoff/built``), and the CI run of the same commit (25 of 25 steps passed) shared the machine for its first 17 minutes. CI passed 25 of 25 steps again at 4c791c8. The DEF files of 1.0 to 1.4 equal those of the 1.4 release byte for byte (nine files: ``rop_slice``, its floorplan, ``dione_rop``, ``dione_rop-eco1``, ``rop_slice-eco2``, ``dione_rop-eco2``, ``dione_rop-r13``, ``rop_slice-r14``, ``dione_rop-r14``), the 1.5 slice's DEF equals that of the working build's whole run, and its LEF and pin order equal those of 1.4.
 
 The 1.5 top of this run passed every check of the sign-off command but one, goals included (cell area 5,887.1 um2 against at most 5,890; setup +5.0 ps, hold +9.3 ps, 217.93 mW, 1,799.28 nJ). The trim of run P had taken out four hold buffers that were the only buffers of their fragment input ports, and the port-buffer check failed on them. The project's own checks passed on the layouts of every release up to 1.4. On 1.5 they failed flat setup at SS (-28.9 ps on ``scan_out[2]``, 14 ends) and the flat skew at SS (96.3 ps against 90), and passed scan shift through every chain, the four-state reset run, the SLVT share, the floorplan figures and the rules reports. The recipe of ``make g11-checks`` at 1cc7397 stopped at the first failure, so its spare, bump and hold-buffer checks were run by hand in the clone with the same commands (``SPARES PASS`` at both levels, worst reach 18.5 and 27.1 um; ``BUMPS PASS``; ``HOLD BUFFERS PASS rop_slice: 239 of at most 400``, ``HOLD BUFFERS PASS dione_rop: 1402 of at most 1500``); since 1a0d549 the recipe runs them all and fails at the end.
 
@@ -347,14 +347,53 @@ The trim was then made to keep every hold buffer on a port's net (8aaec08, and 4
    signoff run signoff/dione_rop-g11.toml --release -j 10 --out build/signoff/release-dione_rop-g11
    SIGNOFF PASS dione_rop-g11: 31 passed; not applicable: antenna, rebuilt, faults            (22:37:14 to 23:10:07 UTC)
 
-Both reports hold ``"release": true``. The top's goals passed: cell area 5,886.35 um2 (at most 5,890), workload energy 1,799.38 nJ (at most 1,910.96), period 909 ps; setup +4.1 ps at SS and hold +9.3 ps at FF; its record check compared with the figures of run M in ``runs/signoff.csv`` within 2%.
+Both reports hold ``"release": true``. The top's goals passed: cell area 5,886.35 um2 (at most 5,890), workload energy 1,799.38 nJ (at most 1,910.96), period 909 ps; setup +4.1 ps at SS and hold +9.3 ps at FF; its record check compared with the figures of run M in ``runs/signoff.csv`` within 2%. Those rows that the layout moves (slack, power, wire length, cell area) were then renewed on this layout by partial runs with ``--record`` in the same clone.
+
+The checks of the release run of ``dione_rop-g11``, as printed (times in seconds from its start):
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 42 s
+   PASS  size         2 of 2 items passed, 50 s
+   PASS  structure    7 of 7 items passed, 63 s
+   PASS  grid         7 of 7 items passed, 94 s
+   PASS  design       14 of 14 items passed, 105 s
+   PASS  parasitics   3 of 3 items passed, 152 s
+   PASS  electrical   13 of 13 items passed, 154 s
+   PASS  equiv        6 of 6 items passed, 154 s
+   PASS  slack        36 of 36 items passed, 157 s
+   PASS  frozen       4 of 4 items passed, 167 s
+   PASS  corners      11 of 11 items passed, 169 s
+   PASS  crossings    6 of 6 items passed, 276 s
+   PASS  bench        16 of 16 items passed, 312 s
+   PASS  rtl          6 of 6 items passed, 312 s
+   PASS  coverage     3 of 3 items passed, 431 s
+   PASS  lvs          7 of 7 items passed, 484 s
+   PASS  power        4 of 4 items passed, 609 s
+   PASS  macros       7 of 7 items passed, 630 s
+   PASS  exceptions   3 of 3 items passed, 701 s
+   PASS  clocks       16 of 16 items passed, 702 s
+   PASS  constrained  19 of 19 items passed, 702 s
+   PASS  sdc          21 of 21 items passed, 702 s
+   PASS  routing      6 of 6 items passed, 757 s
+   PASS  ir           2 of 2 items passed, 846 s
+   PASS  gatesim      24 of 24 items passed, 848 s
+   PASS  mutants      2 of 2 items passed, 1404 s
+   PASS  drc          3 of 3 items passed, 1969 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        9 of 9 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       21 of 21 items passed, 0 s
 
 ``make g11-checks`` at 4c791c8 on the new top, in the same clone: scan shift through every chain, the four-state reset run, the SLVT share (15.5% at the top, 1.0% in the slice, 5.0% over the die), the floorplan figures, the rules reports, the spare checks (worst reach 18.5 and 27.1 um), the bump points and both hold-buffer counts (``HOLD BUFFERS PASS rop_slice: 239 of at most 400``, ``HOLD BUFFERS PASS dione_rop: 1379 of at most 1500``) passed. Two targets of the grade failed: flat setup at SS in the functional mode, -16.3 ps on ``scan_out[2]`` and 13 ends, among them the distributor's queue heads (-8.1 and -7.0 ps), and the flat skew at SS, 96.3 ps against 90 (81.5 ps at FF; the limit of 100 ps holds). Flat hold is +23.1 ps at SS and +9.6 ps at FF.
 
 Hand-off views
 ~~~~~~~~~~~~~~
 
-In the same clone at 4c791c8, ``make handoff`` wrote the views of releases 1.0 to 1.5 from 22:59 to 23:06 UTC. A first start at 22:45 laid out again the tops of 1.2 and 1.3, whose stages read the changed tools file, and was stopped during the 1.4 top, so that no file was written while the 1.5 top was being judged; the second laid out the 1.4 top again. Their DEF files still equal those of the 1.4 release byte for byte (all nine compared after it). Every SDC readback printed no warning, among them the six port-form files of the 1.5 top, with ``gpu_clk`` at 909 ps (2 clocks, 231 inputs, 267 outputs), and every scan chain description matched the scan shift simulation of its release (``scan description: PASS rop_slice, 4 chains, 3436 flip-flops as flushed`` and ``scan description: PASS dione_rop, 6 chains, 36092 flip-flops as flushed``, six times each). ``build/handoff-1.5`` holds both 1.5 levels with their lists of spares. The views are not committed.
+In the same clone at 4c791c8, ``make handoff`` wrote the views of releases 1.0 to 1.5 from 22:59 to 23:06 UTC. A first start, stopped at 22:53, laid out again the tops of 1.2 and 1.3, whose stages read the changed tools file, and was stopped during the 1.4 top, so that no file was written while the 1.5 top was being judged; the second laid out the 1.4 top again. Their DEF files still equal those of the 1.4 release byte for byte (all nine compared after it). Every SDC readback printed no warning, among them the six port-form files of the 1.5 top, with ``gpu_clk`` at 909 ps (2 clocks, 231 inputs, 267 outputs), and every scan chain description matched the scan shift simulation of its release (``scan description: PASS rop_slice, 4 chains, 3436 flip-flops as flushed`` and ``scan description: PASS dione_rop, 6 chains, 36092 flip-flops as flushed``, six times each). ``build/handoff-1.5`` holds both 1.5 levels with their lists of spares. The views are not committed.
 
 Not run
 ~~~~~~~

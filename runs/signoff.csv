@@ -61,19 +61,19 @@ dione_rop-g11,bench_fragments_per_kcycle,1989
 dione_rop-g11,bench_latency_cycles,10
 dione_rop-g11,bench_reports_waiting_max,4
 dione_rop-g11,bench_slice_quads_per_kcycle,969
-dione_rop-g11,cell_area_um2,5995.37
+dione_rop-g11,cell_area_um2,5886.35
 dione_rop-g11,core_area_um2,242726
 dione_rop-g11,die_area_um2,244898
 dione_rop-g11,excepted_endpoints,640
 dione_rop-g11,exceptions,5
-dione_rop-g11,hold_slack_ns,0.009275
+dione_rop-g11,hold_slack_ns,0.009269
 dione_rop-g11,max_delays_ns,0.909
 dione_rop-g11,period_ns,0.909
-dione_rop-g11,power_mw,218.005
-dione_rop-g11,setup_slack_ns,0.008669
+dione_rop-g11,power_mw,217.942
+dione_rop-g11,setup_slack_ns,0.004142
 dione_rop-g11,synth_cells,24796
 dione_rop-g11,timed_endpoints,44838
-dione_rop-g11,wire_length_um,549138
+dione_rop-g11,wire_length_um,547948
 dione_rop-r13,bench_drain_cycles,1049
 dione_rop-r13,bench_encode_cycles,128
 dione_rop-r13,bench_fragments_per_kcycle,1989
