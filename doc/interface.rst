@@ -20,7 +20,7 @@ Clocks and resets
      - reset of the ``gpu_clk`` domain, active low, synchronous
    * - ``fab_clk``
      - in
-     - fabric clock of the AHB-Lite slave, 400 MHz, asynchronous to ``gpu_clk``
+     - fabric clock of the AHB-Lite slave, asynchronous to ``gpu_clk``, at most 400 MHz, the frequency at which it is timed. Its period must be longer than one ``gpu_clk`` period and at most five.
    * - ``fab_rst_n``
      - in
      - reset of the ``fab_clk`` domain, active low, synchronous
@@ -161,11 +161,11 @@ AXI4 write master
 
 The port has no ``AWSIZE`` and ``AWBURST``. Every burst is INCR with beats of 16 bytes, the AXI defaults for a port without them. There are no read channels.
 
-Bursts. The W beats of a burst are sent only after its address was taken, and bursts are sent in address order within the payload. A burst waits for its response from the handshake of its address until its response is taken, and at most eight bursts wait. A burst whose ID differs from that of the bursts waiting for a response is held until they have all been answered, so responses always return in issue order. ``axi_bready`` is high while at least one burst waits for its response.
+Bursts. The W beats of a burst are sent only after its address was taken, and bursts are sent in address order within the payload. A burst waits for its response from the handshake of its address until its response is taken, and at most eight bursts wait. A burst whose ID differs from that of the bursts waiting for a response is held until they have all been answered, so responses always return in issue order. ``axi_bready`` is high while at least one burst waits for its response, and low otherwise.
 
-Payload. The payload of tile t starts at ``PAYLOAD_BASE + t * 16384``. It holds the 256 blocks of the tile in raster order (block b = 16 * by + bx), each as its list of 32-bit words, packed densely with no gaps: word k of the payload is bytes 4k to 4k+3. It is sent as 16-beat INCR bursts at ``PAYLOAD_BASE + t * 16384 + 256 * n``, with a shorter last burst. All strobes are set except in the last beat, which sets the strobes of its whole words only. Bytes without a strobe have no defined value.
+Payload. The payload of tile t starts at ``PAYLOAD_BASE + t * 16384``. It holds the 256 blocks of the tile in raster order (block b = 16 * by + bx), each as its list of 32-bit words, packed densely with no gaps. Word k of the payload is bytes 4k to 4k+3 and is little-endian, so its bits 7:0 are byte 4k and it lies in ``axi_wdata`` bits 32(k mod 4)+31 to 32(k mod 4). It is sent as 16-beat INCR bursts at ``PAYLOAD_BASE + t * 16384 + 256 * n``, with a shorter last burst. All strobes are set except in the last beat, which sets the strobes of its whole words only. Bytes without a strobe have no defined value.
 
-Header. After the last payload beat the header is sent as one 4-beat burst at ``HEADER_BASE + t * 64``, all strobes set. Bits 2b+1 and 2b of the 512-bit header hold the mode of block b, and beat n carries header bits 128n+127 to 128n.
+Header. After the last payload beat the header is sent as one 4-beat burst at ``HEADER_BASE + t * 64``, all strobes set. The sums of the payload and header addresses are taken modulo 2^40. Bits 2b+1 and 2b of the 512-bit header hold the mode of block b, and beat n carries header bits 128n+127 to 128n.
 
 .. list-table:: Block modes
    :header-rows: 1
@@ -237,7 +237,7 @@ An address phase is taken at an edge at which ``ahb_hsel``, ``ahb_hready`` and `
      - ``STATUS``
      - RO
      - 0
-     - bit 0 ``synced``: the ``gpu_clk`` side holds a configuration copy. Bit 1 ``busy``: a tile has started and is not done. Bit 2 ``error``: as ``ERROR.valid``
+     - bit 0 ``synced``: the ``gpu_clk`` side holds a configuration copy. Bit 1 ``busy``: a tile has started and its last write response has not been received. ``busy`` can read 0 while the last tile's done report still waits, before ``TILE_COUNT`` includes that tile. Bit 2 ``error``: as ``ERROR.valid``
    * - 0x08
      - ``CLEAR_COLOR``
      - RW
@@ -277,7 +277,7 @@ An address phase is taken at an edge at which ``ahb_hsel``, ``ahb_hready`` and `
      - ``TILE_COUNT``
      - RO
      - 0
-     - bits 15:0, tiles reported done since the last ``gpu_rst_n``, wrapping
+     - bits 15:0, tiles whose done report was taken since the last ``gpu_rst_n``, wrapping
    * - 0x28
      - ``ERROR``
      - RO
@@ -366,3 +366,5 @@ A block write writes ``dn_color`` under ``dn_mask`` into the pixels set in ``dn_
 Commands are credited: the top holds four credits for each slice, spends one for each command, and gets one back on each ``up_credit``. Drain entries are credited the same way, with eight credits.
 
 For each buffer that it encodes the slice sends 32 modes, one for each local block, in block order, and the payload words of its 32 local blocks in block order, as drain entries. A block's words start in a new entry, and a block with an odd number of words ends with a one-word entry. After the last entry it raises ``up_buf_free`` for one cycle.
+
+From the first edge at which ``gpu_rst_n`` is sampled low until the release edge, the slice's outputs carry no meaning. The top is in reset over the same edges and ignores them, because the whole ``gpu_clk`` domain leaves reset on one edge (Specification, Levels and clocks).

@@ -23,10 +23,12 @@ Levels and clocks
      - 1.0 GHz, reset ``gpu_rst_n``
    * - fabric clock
      - ``fab_clk``
-     - 400 MHz, asynchronous to ``gpu_clk``, reset ``fab_rst_n``
+     - at most 400 MHz, asynchronous to ``gpu_clk``, reset ``fab_rst_n``
    * - modes
      - ``func``, ``shift``
      - ``func`` holds ``scan_en`` at 0; ``shift`` runs both clocks at 100 MHz and leaves ``scan_en`` free
+
+The ``fab_clk`` logic is timed at 400 MHz. The ``fab_clk`` period must be longer than one ``gpu_clk`` period, because the bounds on the configuration crossings assume that ``gpu_clk`` is the faster clock (Speed grades), and at most five ``gpu_clk`` periods. After ``gpu_rst_n`` the status sender waits 16 ``gpu_clk`` cycles for the three ``fab_clk`` cycles in which the fabric side may still take a request that the reset cut short (Top level), and 16 ``gpu_clk`` cycles last three ``fab_clk`` cycles only while the ``fab_clk`` period is at most 16/3 ``gpu_clk`` periods.
 
 Every flip-flop resets synchronously, because no ASAP7 scan flip-flop has an asynchronous reset. Each reset port reaches every flip-flop of its domain through exactly one register stage: each top-level unit registers the reset port once, and each slice registers it beside its pin. The whole domain therefore leaves reset on one edge. Ready and valid outputs of the top also take the reset port into their own flip-flop's input, so they fall at the first edge at which the reset is sampled low.
 
@@ -175,7 +177,9 @@ Fragment ports. ``frag_in`` decodes the footprint, the owner slice ``{by[0], bx[
 
 Tile sequencing. ``tile_seq`` takes a descriptor when the ``gpu_clk`` side has a configuration copy with enable set, sends a tile start with the clear color to all slices, and then opens both fragment ports. When both ports have delivered ``tile_end`` it waits until every slice has freed its encoding buffer and the packer has sent the previous tile's header, sends a swap to all slices, and starts the packer on the tile. The next descriptor is taken after that swap. The wait for the header keeps the single mode table from taking the next tile's modes while the previous header is unsent.
 
-Throughput. The ports keep two fragments a cycle while each tile takes at least as long to accumulate as the tile before it takes to drain. A fully raw tile drains in about 1,050 cycles, so the tile after it needs about 2,100 fragments for that. A tile shaded mostly at 2x2 and coarser accumulates faster than a raw one drains, and the ports then slow to the AXI rate. The three block modes and the 128-bit port set this bound.
+Throughput. The ports keep two fragments a cycle while each tile takes at least as long to accumulate as the tile before it takes to drain. With no competing writes in the slices and the AXI slave always ready, a fully raw tile drains in about 1,050 cycles, so the tile after it needs about 2,100 fragments for that. A tile shaded mostly at 2x2 and coarser accumulates faster than a raw one drains, and the ports then slow to the AXI rate. The three block modes and the 128-bit port set this bound. The target of 1,900 fragments per 1,000 cycles is measured on tiles of 2,400 fragments offered on both ports in every cycle at random quads over the whole tile (a slice writes one quad a cycle, so two fragments a cycle into one slice cannot be kept up), 60% at fine rates with random coverage, 30% at coarse rates fully covered and 10% at coarse rates fully covered with a partial channel mask, with the AXI slave always ready, so that each tile takes at least as long to accumulate as the tile before it takes to drain.
+
+Under a stream of four-bank writes into one slice, that slice's encoder gets one cycle in 33 (Write path), and a fully raw tile then takes about 4,300 cycles to drain. Its 128 quad reads alone take 128 x 33 = 4,224 cycles. This still lies inside the next tile's accumulation, because the writes that hold the encoder back are that tile's.
 
 Packer. The packer keeps the 256 modes of the draining tile and a drain FIFO of ``DRAIN_DEPTH = 8`` entries for each slice. It writes the payload in raster block order, starting with block 0 as soon as its mode is known, taking up to four words a cycle from the FIFO of the block's owner, and writes the header last. It issues the address of a 16-beat burst n once the words of the modes known so far reach 64(n+1), counting blocks of unknown mode as empty, and the shorter last burst and the header once all 256 modes are known. The word count of a drain entry follows from its block's mode, so the two-word flag of the link is not stored.
 
@@ -305,7 +309,7 @@ Budgets
    * - classification
      - 128 cycles at four lanes
    * - raw tile drain
-     - about 1,045 cycles from tile end to the last response, target 1,100
+     - about 1,045 cycles from tile end to the last response, with no competing writes in the slices and the AXI slave always ready, target 1,100
    * - slice port timing
      - 550 ps outside the slice each way for the leg; inputs and outputs registered at the slice edge
    * - clock
