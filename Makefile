@@ -33,6 +33,7 @@ include flow/slice_r14.mk
 include flow/top_r14.mk
 include flow/slice_g11.mk
 include flow/top_g11.mk
+include eco/eco3.mk
 include scripts/spares.mk
 include scripts/hold_count.mk
 include scripts/hold_stages.mk

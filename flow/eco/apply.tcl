@@ -72,12 +72,33 @@ proc patch_net {ref} {
     }
     return $net
   }
+  # A port keeps its buffers as its only loads, so a port is taken after
+  # them, where its net first fans out.
   if {$driver eq ""} {
     set port [$::block findBTerm $pin]
     if {$port eq "NULL"} {
       error "eco: port $pin is not in the start database"
     }
-    return [$port getNet]
+    set net [$port getNet]
+    while 1 {
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend loads [$iterm getInst]
+        }
+      }
+      set buffer [lindex $loads 0]
+      if {[llength $loads] != 1 || ![string match BUF* [[$buffer getMaster] getName]]} {
+        break
+      }
+      foreach iterm [$buffer getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set net [$iterm getNet]
+        }
+      }
+      note "port $pin taken after its buffer [$buffer getName]"
+    }
+    return $net
   }
   if {[dict exists $::removed_outputs $driver/$pin]} {
     return [dict get $::removed_outputs $driver/$pin]
@@ -157,7 +178,24 @@ foreach edit $edits {
   odb::dbInst_destroy $inst
 }
 
-# cells that come, at the mean place of the cells that they connect to
+# Registers that come keep their names from synthesis, because equivalence
+# and the crossing check find them by name. A register clocked from a port
+# named in ECO_CLOCK_TWINS takes the clock net of that port's twin register
+# instead of the tree's root, and one that scan reaches becomes its scan
+# twin, to join the twin's chain further down.
+set clock_twins [expr {[info exists ::env(ECO_CLOCK_TWINS)] ? $::env(ECO_CLOCK_TWINS) : {}}]
+set scan_exclude [expr {[info exists ::env(ECO_SCAN_EXCLUDE)] ? $::env(ECO_SCAN_EXCLUDE) : {}}]
+set scan_added {}
+
+proc scan_reached {name} {
+  foreach pattern $::scan_exclude {
+    if {[string match $pattern $name]} {
+      return 0
+    }
+  }
+  return 1
+}
+
 set index 0
 foreach edit $edits {
   if {[lindex $edit 0] ne "add"} {
@@ -168,15 +206,43 @@ foreach edit $edits {
   if {$master eq "NULL"} {
     error "eco: no master $master_name"
   }
-  incr index
-  set inst [odb::dbInst_create $block $master ${prefix}_cell$index]
+  set twin {}
+  if {[$master isSequential]} {
+    foreach {pin ref} $pins {
+      if {[lindex $ref 0] eq "net" && [lindex $ref 2] eq "" && [dict exists $clock_twins [lindex $ref 3]]} {
+        set twin [find_inst [dict get $clock_twins [lindex $ref 3]]]
+        set clock_pin $pin
+      }
+    }
+    if {$twin eq {}} {
+      error "eco: register $patch_name has no clock twin"
+    }
+    set scan [expr {[info exists ::env(ECO_SCAN_REPORT)] && [scan_reached $patch_name]}]
+    if {$scan} {
+      if {![regexp {^DFF([HL])QNx(\d)_(.*)$} $master_name -> edge drive suffix]} {
+        error "eco: register $patch_name is a $master_name, which has no scan twin"
+      }
+      set master [$db findMaster SDF${edge}x${drive}_$suffix]
+    }
+    set inst [odb::dbInst_create $block $master $patch_name]
+    if {$scan} {
+      lappend scan_added $inst $twin
+    }
+  } else {
+    incr index
+    set inst [odb::dbInst_create $block $master ${prefix}_cell$index]
+  }
   foreach {pin ref} $pins {
-    set net [patch_net $ref]
+    if {$twin ne {} && $pin eq $clock_pin} {
+      set net [[pin_of $twin $clock_pin] getNet]
+    } else {
+      set net [patch_net $ref]
+    }
     [pin_of $inst $pin] connect $net
     touch $net
   }
   lappend added $inst
-  note "added [$inst getName] $master_name for $patch_name"
+  note "added [$inst getName] [[$inst getMaster] getName] for $patch_name"
 }
 
 # pins that move
@@ -276,32 +342,45 @@ foreach name [dict keys $touched] {
   }
 }
 
-# first places, at the mean of the connected cells
-foreach inst $added {
-  set count 0
-  set x 0
-  set y 0
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND}} {
-      continue
-    }
-    foreach other [$net getITerms] {
-      set other_inst [$other getInst]
-      if {$other_inst eq $inst || [lsearch -exact $added $other_inst] >= 0} {
+# First places, at the mean of the connected start cells. A new cell that
+# connects only to new cells is placed in a later pass, at the mean of those
+# already placed.
+set unplaced $added
+set pass 0
+while {[llength $unplaced] > 0} {
+  incr pass
+  set waiting {}
+  foreach inst $unplaced {
+    set count 0
+    set x 0
+    set y 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND}} {
         continue
       }
-      set box [$other_inst getBBox]
-      incr x [expr {([$box xMin] + [$box xMax]) / 2}]
-      incr y [expr {([$box yMin] + [$box yMax]) / 2}]
-      incr count
+      foreach other [$net getITerms] {
+        set other_inst [$other getInst]
+        if {$other_inst eq $inst || [lsearch -exact [expr {$pass == 1 ? $added : $unplaced}] $other_inst] >= 0} {
+          continue
+        }
+        set box [$other_inst getBBox]
+        incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+        incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+        incr count
+      }
     }
+    if {$count == 0} {
+      lappend waiting $inst
+      continue
+    }
+    $inst setLocation [expr {$x / $count}] [expr {$y / $count}]
+    $inst setPlacementStatus PLACED
   }
-  if {$count == 0} {
-    error "eco: [$inst getName] connects to no placed cell"
+  if {[llength $waiting] == [llength $unplaced]} {
+    error "eco: [[lindex $waiting 0] getName] connects to no placed cell"
   }
-  $inst setLocation [expr {$x / $count}] [expr {$y / $count}]
-  $inst setPlacementStatus PLACED
+  set unplaced $waiting
 }
 
 # Fillers beside the new cells' first places make room, in the same row and
@@ -348,6 +427,52 @@ foreach inst $added {
     [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
 }
 check_placement -verbose
+
+# A new scan register joins its twin's chain just ahead of the twin, on the
+# same clock net, so that its shift paths see no skew. The layout's scan
+# report is written again with it.
+set chain_insert [dict create]
+foreach {inst twin} $scan_added {
+  set twin_input [pin_of $twin SI]
+  set chain_net [$twin_input getNet]
+  set output_net [[pin_of $inst QN] getNet]
+  if {$chain_net eq "NULL" || $output_net eq "NULL"} {
+    error "eco: [$twin getName] has no scan input net, or [$inst getName] no output net"
+  }
+  [pin_of $inst SI] connect $chain_net
+  [pin_of $inst SE] connect [[pin_of $twin SE] getNet]
+  $twin_input disconnect
+  $twin_input connect $output_net
+  foreach net [list $chain_net $output_net [[pin_of $twin SE] getNet]] {
+    touch $net
+  }
+  dict set chain_insert [$twin getName] [$inst getName]
+  note "scan: [$inst getName] joins the chain ahead of [$twin getName]"
+}
+if {[dict size $chain_insert] > 0} {
+  set lines {}
+  set header 0
+  set found 0
+  foreach line [split [string trimright [read [open $::env(ECO_SCAN_REPORT)]] "\n"] "\n"] {
+    if {[regexp {^chain \d+: \d+ } $line]} {
+      set header [llength $lines]
+    }
+    set name [string map {\\ ""} [string trim $line]]
+    if {[string match "  *" $line] && [dict exists $chain_insert $name]} {
+      lappend lines "  [string map {\[ \\\[ \] \\\]} [dict get $chain_insert $name]]"
+      regexp {^(chain \d+: )(\d+)( .*)$} [lindex $lines $header] -> head count tail
+      lset lines $header "$head[expr {$count + 1}]$tail"
+      incr found
+    }
+    lappend lines $line
+  }
+  if {$found != [dict size $chain_insert]} {
+    error "eco: the scan report holds $found of the [dict size $chain_insert] twins"
+  }
+  set channel [open $::env(ECO_NEW_SCAN_REPORT) w]
+  puts $channel [join $lines "\n"]
+  close $channel
+}
 
 # only the touched nets are routed again
 foreach {name net} $touched {
