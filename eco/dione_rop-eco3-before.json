@@ -70,7 +70,8 @@
       "+test=reset_fab_held",
       "+test=reset_both_sweep",
       "+test=reset_fab",
-      "+test=reset_both"
+      "+test=reset_both",
+      "+test=handshake_errata"
     ]
   },
   "spec": "doc/specification.rst",

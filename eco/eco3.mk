@@ -34,6 +34,7 @@ ECO3_BEFORE_OUT = $(BUILD)/sim/eco3-before
 
 eco3-before-bench: eco3-sources
 	rm -rf $(ECO3_BEFORE_OUT)
+	mkdir -p $(ECO3_BEFORE_OUT)
 	$(MAKE) --no-print-directory sim SIM_DESIGN=eco/$(ECO3_NAME)-before.json SIM_CONFIG=signoff/$(ECO_NAME).toml \
 	  SIM_OUT=$(ECO3_BEFORE_OUT) > $(ECO3_BEFORE_OUT).log 2>&1; status=$$?; cat $(ECO3_BEFORE_OUT).log; \
 	  test $$status -ne 0 || { echo "eco3 before: every run passed on the RTL of 1.1"; exit 1; }
@@ -212,3 +213,16 @@ g11-eco3-checks: $(ECO3_SRC)/patched
 	test $$failed -eq 0
 
 .PHONY: g11-eco3-layout g11-eco3-views g11-eco3-final-rules g11-eco3-checks
+
+# hand-off views of release 1.7, with the spares of 1.5, which the ECO leaves in place
+G11_ECO3_HANDOFF_OUT ?= $(BUILD)/handoff-1.7
+
+g11-eco3-handoff: g11-eco3-views
+	$(MAKE) --no-print-directory handoff-views $(SLICE_G11_GRADE) HANDOFF_OUT=$(G11_ECO3_HANDOFF_OUT) HANDOFF_SLICE_RESULTS=$(SLICE_G11_SPARES_RESULTS) \
+	  HANDOFF_SLICE_VIEWS=$(SLICE_G11_VIEWS) HANDOFF_TOP_RESULTS=$(G11_ECO3_RESULTS) HANDOFF_SCAN_LOGS=$(BUILD)/checks-1.7/scan \
+	  HANDOFF_SDC_FORM=port
+	$(call spare_list,$(SLICE_G11_SPARES_RESULTS)/spares.txt,$(G11_ECO3_HANDOFF_OUT)/rop_slice/rop_slice.spares.txt)
+	$(call spare_list,$(G11_SPARES_RESULTS)/spares.txt,$(G11_ECO3_HANDOFF_OUT)/dione_rop/dione_rop.spares.txt)
+	@wc -l $(G11_ECO3_HANDOFF_OUT)/*/*.spares.txt
+
+.PHONY: g11-eco3-handoff

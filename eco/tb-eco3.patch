@@ -1,16 +1,76 @@
+--- a/tb/dione_rop_tb.sv
++++ b/tb/dione_rop_tb.sv
+@@ -253,6 +253,7 @@
+         end
+         waiting_at_take[tiles_started] = waiting;
+         last_take_edge = now_edge();
++        last_take_time = $realtime;
+         if (tiles_started >= 2 && headers_sent < tiles_started - 1) begin
+           fail($sformatf("tile %0d started before the header of tile %0d was sent", tiles_started, tiles_started - 2));
+         end
 --- a/tb/rop_bench.svh
 +++ b/tb/rop_bench.svh
-@@ -1019,6 +1019,173 @@
+@@ -3,6 +3,9 @@
+ 
+     virtual rop_tb_if vif;
+ 
++    // first fab_clk edge that sampled the last fabric reset
++    realtime fab_reset_sampled;
++
+     function new(virtual rop_tb_if bench_if);
+       vif = bench_if;
+     endfunction
+@@ -152,7 +155,9 @@
+       vif.fab_rst_n <= 1'b0;
+       vif.ahb_hsel <= 1'b0;
+       vif.ahb_htrans <= 2'b00;
+-      repeat (edges) @(posedge vif.fab_clk);
++      @(posedge vif.fab_clk);
++      fab_reset_sampled = $realtime;
++      repeat (edges - 1) @(posedge vif.fab_clk);
+       vif.fab_rst_n <= 1'b1;
+       @(posedge vif.fab_clk);
+       fab_regs.reset();
+@@ -167,6 +172,26 @@
+       join
+     endtask
+ 
++    // gpu_clk period as simulated, after the time precision has rounded its half periods
++    task measure_period(output realtime period);
++      realtime start;
++      @(posedge vif.gpu_clk);
++      start = $realtime;
++      @(posedge vif.gpu_clk);
++      period = $realtime - start;
++    endtask
++
++    // Last time at which a descriptor may be taken after the first fab_clk edge that samples fab_rst_n
++    // low, until CTRL.enable is written again. Half a picosecond absorbs the rounding of the sum.
++    function realtime take_bound(realtime sampled, realtime period);
++      return sampled + 5.0 * period + 0.0005;
++    endfunction
++
++    // gpu_clk edge of the last take, counted from that fab_clk edge
++    function int take_cycle(realtime sampled, realtime period);
++      return int'($ceil((last_take_time - sampled) / period - 0.0001));
++    endfunction
++
+     // waiting
+     task wait_done(int count, int limit);
+       longint start;
+@@ -1019,6 +1044,175 @@
        check_status("reset_both");
      endtask
  
 +    // fabric reset held long while the binner offers descriptors back to back
 +    task test_reset_fab_held();
-+      longint first;
++      realtime period;
++      realtime sampled;
 +      int started;
 +      int released;
 +      int latest;
 +      configure_default();
++      measure_period(period);
 +      wait_fab(COPY_CYCLES);
 +      for (int t = 0; t < 2; t++) begin
 +        push_descriptor(t, 12);
@@ -27,18 +87,14 @@
 +      vif.ahb_hsel <= 1'b0;
 +      vif.ahb_htrans <= 2'b00;
 +      @(posedge vif.fab_clk);
++      sampled = $realtime;
++      allow_start = 0;
++      start_forbidden_after = take_bound(sampled, period);
 +      for (int t = 2; t < 6; t++) begin
 +        push_descriptor(t, 12);
 +        push_tile_end();
 +      end
 +      started = tiles_started;
-+      @(posedge vif.gpu_clk);
-+      first = now_edge();
-+
-+      // a descriptor may still be taken within six gpu cycles of that edge
-+      wait_gpu(5);
-+      allow_start = 0;
-+      start_forbidden_after = $realtime;
 +      wait_fab(COPY_CYCLES);
 +      wait_gpu(1200);
 +      @(posedge vif.fab_clk);
@@ -46,15 +102,15 @@
 +      @(posedge vif.fab_clk);
 +      fab_regs.reset();
 +      released = tiles_started;
-+      latest = int'(last_take_edge - first) + 1;
++      latest = take_cycle(sampled, period);
 +      if (released > started) begin
 +        $display("NOTE reset_fab_held: last descriptor taken %0d gpu cycles after the fabric reset was sampled, %0d taken from that edge to the release",
 +                 latest, released - started);
 +      end else begin
 +        $display("NOTE reset_fab_held: no descriptor taken after the fabric reset was sampled, the last one %0d gpu cycles before it", 1 - latest);
 +      end
-+      if (latest > 6) begin
-+        fail($sformatf("%0d descriptors taken while fab_rst_n was low, the last %0d gpu cycles after the reset was sampled",
++      if (last_take_time > take_bound(sampled, period)) begin
++        fail($sformatf("%0d descriptors taken while fab_rst_n was low, the last %0d gpu cycles after the reset was sampled, later than five gpu_clk periods",
 +                       released - started, latest));
 +      end
 +
@@ -81,16 +137,14 @@
 +      realtime period;
 +      string outcomes;
 +      int stale;
-+      @(posedge vif.gpu_clk);
-+      period = $realtime;
-+      @(posedge vif.gpu_clk);
-+      period = $realtime - period;
++      measure_period(period);
 +      outcomes = "";
 +      stale = 0;
 +      for (int step = 0; step < 16; step++) begin
 +        realtime reference;
 +        realtime asserted;
 +        realtime fab_edge;
++        realtime sampled;
 +        longint copy_edge;
 +        longint gpu_edge;
 +        int placements;
@@ -146,7 +200,9 @@
 +            vif.fab_rst_n <= 1'b0;
 +            vif.ahb_hsel <= 1'b0;
 +            vif.ahb_htrans <= 2'b00;
-+            repeat (2) @(posedge vif.fab_clk);
++            @(posedge vif.fab_clk);
++            sampled = $realtime;
++            @(posedge vif.fab_clk);
 +            vif.fab_rst_n <= 1'b1;
 +          end
 +        join
@@ -159,8 +215,12 @@
 +        if (tiles_started != 0) begin
 +          stale++;
 +          outcomes = {outcomes, "X"};
-+          fail($sformatf("descriptor (%0d,13) taken %0d gpu cycles after the release of gpu_rst_n, before CTRL.enable was set (step %0d)",
-+                         50 + step, last_take_edge - gpu_edge - 3, step));
++          fail($sformatf("descriptor (%0d,13) taken %0d gpu cycles after the release of gpu_rst_n and %0d after fab_rst_n was first sampled low, before CTRL.enable was set (step %0d)",
++                         50 + step, last_take_edge - gpu_edge - 3, take_cycle(sampled, period), step));
++          if (last_take_time > take_bound(sampled, period)) begin
++            fail($sformatf("descriptor (%0d,13) taken %0d gpu cycles after fab_rst_n was first sampled low, later than five gpu_clk periods (step %0d)",
++                           50 + step, take_cycle(sampled, period), step));
++          end
 +        end else begin
 +          outcomes = {outcomes, "."};
 +        end
@@ -174,7 +234,81 @@
      // random traffic: coarse and fine rates, partial coverage and masks, both ports on the same pixels
      task test_random();
        configure_default();
-@@ -1447,6 +1614,13 @@
+@@ -1092,16 +1286,14 @@
+     // fabric reset with the sequencer idle and ready, a descriptor offered at each cycle around the next copy
+     task enable_window_sweep(bit gpu_reset_first, int offsets);
+       string after;
++      realtime period;
+       after = gpu_reset_first ? "a fabric reset that followed a gpu_clk reset" : "a fabric reset";
++      measure_period(period);
+       watch_attr = 1;
+       forbidden_attr = '0;
+       for (int pass = 0; pass < 2; pass++) begin
+         string outcomes;
+-        int taken;
+-        int waiting;
+         outcomes = "";
+-        taken = 0;
+-        waiting = 0;
+         for (int offset = 0; offset < offsets; offset++) begin
+           int seen;
+           restart_enabled(pass);
+@@ -1115,16 +1307,27 @@
+           wait_gpu(offset);
+           push_descriptor(5, 3);
+           wait_gpu(40);
+-          judge_offer(5, 3, seen, offset, after, outcomes);
+-          if (tiles_started == 0) begin
+-            waiting++;
+-          end else begin
+-            taken++;
++
++          // the offer still stands, and nothing was taken past the bound
++          if (tiles_started == 0 && vif.bin_tile_valid !== 1'b1) begin
++            fail($sformatf("descriptor (5,3) offered %0d gpu cycles after %s is neither taken nor offered (phase %0d)", offset, after, pass));
++          end
++          if (last_take_time > take_bound(fab_reset_sampled, period)) begin
++            fail($sformatf("descriptor (5,3) offered %0d gpu cycles after %s was taken %0d gpu cycles after fab_rst_n was first sampled low, before CTRL.enable was set again (phase %0d)",
++                           offset, after, take_cycle(fab_reset_sampled, period), pass));
+           end
++          judge_offer(5, 3, seen, offset, after, outcomes);
+         end
+         $display("NOTE offers 0 to %0d gpu cycles after %s, phase %0d: %s", offsets - 1, after, pass, outcomes);
+-        if (taken == 0 || waiting == 0) begin
+-          fail($sformatf("the offers did not reach both sides of the copy that follows the reset (%s)", outcomes));
++
++        // The last offer is taken once enable is set, and its tile matches the model. Takes stay
++        // forbidden until the write of CTRL completes.
++        if (tiles_started == 0) begin
++          start_forbidden_after = take_bound(fab_reset_sampled, period);
++          configure_default();
++          wait_started(1, 400);
++          push_tile_end();
++          wait_done(1, 4000);
+         end
+       end
+       watch_attr = 0;
+@@ -1188,6 +1391,8 @@
+     task test_enable_reset_both();
+       string outcomes;
+       int overlaps;
++      realtime period;
++      measure_period(period);
+       watch_attr = 1;
+       forbidden_attr = '0;
+       outcomes = "";
+@@ -1238,6 +1443,10 @@
+         if (overlap && tiles_started != 0) begin
+           fail($sformatf("a tile started after both resets (fab_rst_n %0d gpu cycles after gpu_rst_n) before CTRL.enable was set", lag));
+         end
++        if (last_take_time > take_bound(fab_reset_sampled, period)) begin
++          fail($sformatf("descriptor (7,3) taken %0d gpu cycles after fab_rst_n was first sampled low, before CTRL.enable was set again (fab_rst_n %0d gpu cycles after gpu_rst_n)",
++                         take_cycle(fab_reset_sampled, period), lag));
++        end
+         judge_offer(7, 3, seen, lag, "gpu_rst_n", outcomes);
+       end
+       $display("NOTE fab_rst_n -6 to 30 gpu cycles after gpu_rst_n, %0d of them overlapped, descriptor offered throughout: %s", overlaps, outcomes);
+@@ -1447,6 +1656,13 @@
        test_name = "handshake_errata";
      endtask
  
@@ -188,7 +322,7 @@
      // failures are named after the part, and those in the restart after the whole run
      task start_part(string name, bit full_reset);
        test_name = "handshake_errata";
-@@ -1684,8 +1858,18 @@
+@@ -1684,8 +1900,18 @@
          "axi_stress": test_axi_stress();
          "registers": test_registers();
          "reset_gpu": test_reset_gpu();
@@ -209,3 +343,21 @@
          "random": test_random();
          "enable_reset_fab": test_enable_reset_fab();
          "enable_clear": test_enable_clear();
+--- a/tb/rop_tb_pkg.sv
++++ b/tb/rop_tb_pkg.sv
+@@ -90,6 +90,7 @@
+ 
+   // descriptors and done reports
+   longint last_take_edge;
++  realtime last_take_time;
+   int headers_answered;
+   int reports_waiting_max;
+   int waiting_at_take [int];
+@@ -472,6 +473,7 @@
+     last_progress = now_edge();
+     mark_accept = 0;
+     last_take_edge = -1;
++    last_take_time = -1.0;
+     reports_waiting_max = 0;
+     watch_attr = 0;
+     forbidden_attr = '0;
