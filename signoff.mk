@@ -2,7 +2,8 @@
 # rebuilt to GDS, the ECO of release 1.1 is made on the routed top, the
 # spares of release 1.2 are added to the routed slice and top, the top of
 # release 1.3 is laid out again, both levels of releases 1.4 and 1.5 are
-# laid out again, and ECO 3 is made on the routed top of 1.4 (release 1.6).
+# laid out again, and ECO 3 is made on the routed tops of 1.4 (release 1.6)
+# and 1.5 (release 1.7).
 # The sign-off command judges each, and the project's own
 # checks run on the routed layouts of every release.
 #
@@ -15,7 +16,7 @@ SIGNOFF_PARALLEL ?= 3
 SIGNOFF_OUT := $(BUILD)/signoff
 SIGNOFF_BUILT := $(SIGNOFF_OUT)/built
 SIGNOFF_LEVELS = rop_slice dione_rop $(ECO_NAME) $(SLICE_ECO2_NAME) $(TOP_ECO2_NAME) $(R13_NAME) \
-  $(SLICE_R14_NAME) $(R14_NAME) $(SLICE_G11_NAME) $(G11_NAME) $(ECO3_NAME)
+  $(SLICE_R14_NAME) $(R14_NAME) $(SLICE_G11_NAME) $(G11_NAME) $(ECO3_NAME) $(G11_ECO3_NAME)
 
 # The run stands for a commit, so tracked files must be as committed.
 signoff-checkout:
@@ -26,7 +27,7 @@ signoff-checkout:
 # every stage of both levels is cleared, so that nothing built before is reused
 signoff-clean:
 	rm -rf $(BUILD)/synth/rop_slice $(BUILD)/synth/dione_rop $(BUILD)/synth/$(ECO_NAME) $(ECO_BUILD) \
-	  $(BUILD)/synth/$(ECO3_NAME) $(ECO3_BUILD) $(ECO3_VIEWS) \
+	  $(BUILD)/synth/$(ECO3_NAME) $(ECO3_BUILD) $(ECO3_VIEWS) $(G11_ECO3_VIEWS) \
 	  $(LAYOUT_BUILD)/inputs $(SLICE_VIEWS) $(TOP_VIEWS) $(ECO_VIEWS) $(SLICE_ECO2_VIEWS) $(TOP_ECO2_VIEWS) $(R13_VIEWS) \
 	  $(SLICE_R14_VIEWS) $(R14_VIEWS) $(SLICE_G11_VIEWS) $(G11_VIEWS) $(SIGNOFF_BUILT) \
 	  $(foreach level,rop_slice dione_rop,$(foreach kind,results logs objects reports,$(LAYOUT_BUILD)/$(kind)/asap7/$(level)))
@@ -35,7 +36,7 @@ signoff-clean:
 # serially within itself and leaves a stamp that its judgement waits for.
 signoff_build = $(MAKE) -j1 --no-print-directory
 SIGNOFF_BUILD_ORDER = rop_slice $(SLICE_R14_NAME) $(SLICE_G11_NAME) dione_rop $(ECO_NAME) eco2 $(R13_NAME) $(R14_NAME) \
-  $(ECO3_NAME) $(G11_NAME)
+  $(ECO3_NAME) $(G11_NAME) $(G11_ECO3_NAME)
 SIGNOFF_BUILD_rop_slice = synth-slice slice-views slice-final-rules slice-typical-view
 SIGNOFF_BUILD_$(SLICE_R14_NAME) = slice-r14-views slice-r14-final-rules
 SIGNOFF_BUILD_$(SLICE_G11_NAME) = slice-g11-views slice-g11-final-rules
@@ -46,6 +47,7 @@ SIGNOFF_BUILD_$(R13_NAME) = r13-views r13-final-rules
 SIGNOFF_BUILD_$(R14_NAME) = r14-views r14-final-rules
 SIGNOFF_BUILD_$(ECO3_NAME) = synth-eco3 eco3-views eco3-final-rules
 SIGNOFF_BUILD_$(G11_NAME) = g11-views g11-final-rules
+SIGNOFF_BUILD_$(G11_ECO3_NAME) = g11-eco3-views g11-eco3-final-rules
 
 # the build that makes each judged layout
 SIGNOFF_BUILT_$(SLICE_ECO2_NAME) = eco2
@@ -71,7 +73,7 @@ signoff-build: $(SIGNOFF_BUILT)/$(lastword $(SIGNOFF_BUILD_ORDER))
 # is judged after the slice that it holds, whose own run must have judged the
 # slice's GDS. The checks are called through a variable, so that make -n
 # prints that line instead of running it.
-signoff_checks = $(MAKE) --no-print-directory -k checks eco-checks eco2-checks r13-checks r14-checks g11-checks eco3-checks
+signoff_checks = $(MAKE) --no-print-directory -k checks eco-checks eco2-checks r13-checks r14-checks g11-checks eco3-checks g11-eco3-checks
 
 SIGNOFF_AFTER_dione_rop = rop_slice
 SIGNOFF_AFTER_$(ECO_NAME) = rop_slice
@@ -80,6 +82,7 @@ SIGNOFF_AFTER_$(R13_NAME) = $(SLICE_ECO2_NAME)
 SIGNOFF_AFTER_$(R14_NAME) = $(SLICE_R14_NAME)
 SIGNOFF_AFTER_$(G11_NAME) = $(SLICE_G11_NAME)
 SIGNOFF_AFTER_$(ECO3_NAME) = $(SLICE_R14_NAME)
+SIGNOFF_AFTER_$(G11_ECO3_NAME) = $(SLICE_G11_NAME)
 
 # A judgement takes one of SIGNOFF_PARALLEL lock files and waits while all
 # are held, so that the build and the checks never push the count over it.
