@@ -1,3 +1,19 @@
+--- a/tb/axi_slave_model.sv
++++ b/tb/axi_slave_model.sv
+@@ -50,9 +50,12 @@
+     waiting = 0;
+   end
+ 
++  // The kind is drawn even when DECERR is forced, so that the draws after it stay as they were.
+   function automatic logic [1:0] pick_response();
++    logic [1:0] resp;
+     if ($urandom_range(99) < error_pct) begin
+-      return $urandom_range(1) ? 2'b10 : 2'b11;
++      resp = $urandom_range(1) ? 2'b10 : 2'b11;
++      return decerr_only ? 2'b11 : resp;
+     end
+     return $urandom_range(3) == 0 ? 2'b01 : 2'b00;
+   endfunction
 --- a/tb/dione_rop_tb.sv
 +++ b/tb/dione_rop_tb.sv
 @@ -253,6 +253,7 @@
@@ -58,7 +74,26 @@
      // waiting
      task wait_done(int count, int limit);
        longint start;
-@@ -1019,6 +1044,175 @@
+@@ -720,13 +745,18 @@
+       ahb_write(REG_CTRL, 32'd3);
+       check_status("err_clear");
+       ahb_expect(REG_CTRL, 32'd1, "err_clear reads 0");
++
++      // Force DECERR on the tile after the clear, so that ERROR must hold both bits of the code.
+       error_pct = 100;
++      decerr_only = 1;
+       queue_random_tile(7, 3, 100, 0, 0);
+       wait_done(10, 6000);
+       error_pct = 0;
++      decerr_only = 0;
+       queue_random_tile(8, 3, 100, 0, 0);
+       wait_done(11, 6000);
+       check_status("errors after clear");
++      ahb_expect(REG_ERROR, 32'h0003_0707, "ERROR after a DECERR on tile (7,3)");
+     endtask
+ 
+     // one address phase driven by hand, for transfers that must not be taken
+@@ -1019,6 +1049,175 @@
        check_status("reset_both");
      endtask
  
@@ -234,7 +269,7 @@
      // random traffic: coarse and fine rates, partial coverage and masks, both ports on the same pixels
      task test_random();
        configure_default();
-@@ -1092,16 +1286,14 @@
+@@ -1092,16 +1291,14 @@
      // fabric reset with the sequencer idle and ready, a descriptor offered at each cycle around the next copy
      task enable_window_sweep(bit gpu_reset_first, int offsets);
        string after;
@@ -253,7 +288,7 @@
          for (int offset = 0; offset < offsets; offset++) begin
            int seen;
            restart_enabled(pass);
-@@ -1115,16 +1307,27 @@
+@@ -1115,16 +1312,27 @@
            wait_gpu(offset);
            push_descriptor(5, 3);
            wait_gpu(40);
@@ -288,7 +323,7 @@
          end
        end
        watch_attr = 0;
-@@ -1188,6 +1391,8 @@
+@@ -1188,6 +1396,8 @@
      task test_enable_reset_both();
        string outcomes;
        int overlaps;
@@ -297,7 +332,7 @@
        watch_attr = 1;
        forbidden_attr = '0;
        outcomes = "";
-@@ -1238,6 +1443,10 @@
+@@ -1238,6 +1448,10 @@
          if (overlap && tiles_started != 0) begin
            fail($sformatf("a tile started after both resets (fab_rst_n %0d gpu cycles after gpu_rst_n) before CTRL.enable was set", lag));
          end
@@ -308,7 +343,7 @@
          judge_offer(7, 3, seen, lag, "gpu_rst_n", outcomes);
        end
        $display("NOTE fab_rst_n -6 to 30 gpu cycles after gpu_rst_n, %0d of them overlapped, descriptor offered throughout: %s", overlaps, outcomes);
-@@ -1447,6 +1656,13 @@
+@@ -1447,6 +1661,13 @@
        test_name = "handshake_errata";
      endtask
  
@@ -322,7 +357,7 @@
      // failures are named after the part, and those in the restart after the whole run
      task start_part(string name, bit full_reset);
        test_name = "handshake_errata";
-@@ -1684,8 +1900,18 @@
+@@ -1684,8 +1905,18 @@
          "axi_stress": test_axi_stress();
          "registers": test_registers();
          "reset_gpu": test_reset_gpu();
@@ -345,7 +380,15 @@
          "enable_clear": test_enable_clear();
 --- a/tb/rop_tb_pkg.sv
 +++ b/tb/rop_tb_pkg.sv
-@@ -90,6 +90,7 @@
+@@ -42,6 +42,7 @@
+   int wready_pct;
+   int bresp_delay_max;
+   int error_pct;
++  bit decerr_only;
+   bit wready_stall;
+   bit bresp_hold;
+   axi_record completed [$];
+@@ -90,6 +91,7 @@
  
    // descriptors and done reports
    longint last_take_edge;
@@ -353,7 +396,15 @@
    int headers_answered;
    int reports_waiting_max;
    int waiting_at_take [int];
-@@ -472,6 +473,7 @@
+@@ -447,6 +449,7 @@
+     wready_pct = 100;
+     bresp_delay_max = 0;
+     error_pct = 0;
++    decerr_only = 0;
+     wready_stall = 0;
+     bresp_hold = 0;
+     config_settled_at = 0;
+@@ -472,6 +475,7 @@
      last_progress = now_edge();
      mark_accept = 0;
      last_take_edge = -1;
