@@ -1,7 +1,7 @@
 Design review
 =============
 
-The design review of the plan lists findings made from the requirements and the plan alone. Each finding below was worked through as a concrete case, and the plan was fixed where the case held. The last column names the testbench run (``+test=NAME`` of the top-level testbench) or the layout run that covers the finding. Findings E1 to E3 were traced in the released 1.0 RTL against the Interface chapter and are handled in release 1.1. Findings L1 to L3 come from the review of the release 1.2 layouts and are handled in release 1.3. Findings J1 to J6 come from the review of release 1.3 and are handled in release 1.4. Findings K1 to K4 come from the review of release 1.4 and are handled in release 1.5. Finding E4 was traced in the RTL of 1.0 and 1.1 when the testbench first ran at the period of the 1.1 GHz grade.
+The design review of the plan lists findings made from the requirements and the plan alone. Each finding below was worked through as a concrete case, and the plan was fixed where the case held. The last column names the testbench run (``+test=NAME`` of the top-level testbench) or the layout run that covers the finding. Findings E1 to E3 were traced in the released 1.0 RTL against the Interface chapter and are handled in release 1.1. Findings L1 to L3 come from the review of the release 1.2 layouts and are handled in release 1.3. Findings J1 to J6 come from the review of release 1.3 and are handled in release 1.4. Findings K1 to K4 come from the review of release 1.4 and are handled in release 1.5. Finding E4 was traced in the RTL of 1.0 and 1.1 when the testbench first ran at the period of the 1.1 GHz grade, and finding E5 in the same RTL against the Interface chapter. Both are handled by ECO 3 in releases 1.6 and 1.7.
 
 .. list-table::
    :header-rows: 1
@@ -183,7 +183,12 @@ The design review of the plan lists findings made from the requirements and the 
      - Two runs of the 1.1 testbench, ``busy_slice`` and ``captured_tile``, in ``eco/tb.patch``. The sign-off bench holds its limit of twelve runs, so they stand in ``eco/dione_rop-review.json``. Both pass, and each fails on an RTL copy with its condition changed.
      - ``make review-bench``, ``runs/k4.rst``
    * - E4
-     - With both resets at their minimum length and ``gpu_clk`` at 909 ps, a configuration copy that the fabric side loads on its first edge under reset, with ``CTRL.enable`` still 1, is taken by the ``gpu_clk`` side after the reset, and a waiting descriptor is taken though ``CTRL.enable`` reads 0 (``reset_both``, step 14, descriptor (54,8)). At 1.0 ns it needs ``fab_rst_n`` to fall between clock edges late in the ``gpu_rst_n`` pulse.
-     - medium
-     - Not fixed in 1.5, whose RTL is that of 1.1. The copy's load in ``cfg_cdc`` must also take the raw ``fab_rst_n``, as the AHB-Lite slave's address phase does, which a further ECO would carry. A scratch copy with that change passed all twelve runs and 50 of 50 ``reset_both`` runs at 0.9 to 1.0 ns in both simulators.
-     - ``make sim SIM_DESIGN=eco/dione_rop-g11.json`` (``reset_both`` fails, a listed miss), ``runs/reset_both_g11.rst``
+     - With both resets at their minimum length, ``fab_rst_n`` asserted just after its own edge late in the ``gpu_rst_n`` pulse, a configuration copy that the fabric side loads at the edge that first samples the reset, with ``CTRL.enable`` still 1, is taken by the ``gpu_clk`` side after its own reset, and a waiting descriptor is taken though ``CTRL.enable`` reads 0. It was first seen at 909 ps (``reset_both``, step 14, descriptor (54,8)) and also occurs at 1.0 ns.
+     - high
+     - ECO 3 (releases 1.6 and 1.7): the copy's load in ``cfg_cdc`` also takes the ``fab_rst_n`` port, and ``bin_tile_ready`` takes ``config_current``, which a synchronizer of the fabric reset clears until the next copy. ``reset_both_sweep`` fails on the 1.1 RTL in 4 of 16 steps at 1.0 ns and passes on 1.6.
+     - ``+test=reset_both`` (part ``reset_both_sweep``), ``make eco3-before-bench``, ``runs/eco3.rst``
+   * - E5
+     - With ``fab_rst_n`` held low while ``gpu_rst_n`` stays high, the ``gpu_clk`` side keeps its copy with ``CTRL.enable`` at 1 and takes a descriptor about every 128 ``fab_clk`` cycles while the reset lasts, each written with the bases from before the reset, though every register reads its reset value.
+     - high
+     - ECO 3 (releases 1.6 and 1.7), the same change. No descriptor is taken later than five ``gpu_clk`` periods after the first ``fab_clk`` edge that samples the reset, and none after that until software sets ``CTRL.enable`` (Interface chapter, Clocks and resets). ``reset_fab_held`` fails on the 1.1 RTL (four takes, the last 627 ``gpu_clk`` cycles after the reset) and passes on 1.6.
+     - ``+test=reset_fab`` (part ``reset_fab_held``), ``make eco3-before-bench``, ``runs/eco3.rst``

@@ -187,7 +187,7 @@ Packer. The packer keeps the 256 modes of the draining tile and a drain FIFO of 
 
 Measured in the packer's unit testbench (``tests/unit/packer_tb.sv``): a fully raw tile took 1,047 cycles from ``drain_start`` to its last response with an always-ready slave.
 
-Configuration. The fabric side copies its RW registers whole into a holding register without reset and runs a four-phase request and acknowledge handshake through two-stage synchronizers. The ``gpu_clk`` side takes the holding register into its shadow registers when it sees the request. The copy runs again as soon as the previous one has ended, so after either reset the whole set is copied again without any special case. Status comes back the same way, and carries the ``gpu_clk`` side's ``synced`` flag for ``STATUS``.
+Configuration. The fabric side copies its RW registers whole into a holding register without reset and runs a four-phase request and acknowledge handshake through two-stage synchronizers. The ``gpu_clk`` side takes the holding register into its shadow registers when it sees the request. The copy runs again as soon as the previous one has ended, so after either reset the whole set is copied again without any special case. No copy is loaded at an edge at which ``fab_rst_n`` is sampled low, and the ``gpu_clk`` side carries the registered fabric reset through a synchronizer of its own and counts the shadow's enable only from the first copy that it takes after the reset, so that no tile starts under a copy made before a fabric reset (Interface, Clocks and resets). Status comes back the same way, and carries the ``gpu_clk`` side's ``synced`` flag for ``STATUS``.
 
 The request and acknowledge synchronizers and the receiving side's acknowledge reset to 1, so after a reset of either side nothing is loaded or taken until the other side has been seen idle. The status sender also waits 16 ``gpu_clk`` cycles after its reset before the first load, because the fabric side may still take a request that the reset cut short up to three ``fab_clk`` cycles later. An error clear travels as a bit of the copy that is set when any write of ``CTRL.err_clear`` has not yet been sent, so several clears within one copy give one clear. The ``gpu_clk`` shadows read 0 until the first copy after a reset. ``ahb_hrdata`` is decoded from the registers in the data phase with no read-data register.
 
@@ -469,3 +469,5 @@ The RTL is frozen at commit be01b76. Both levels were taken from it to GDS and t
 Release 1.1 changes the top's RTL by one ECO (``eco/rtl.patch``). ``cfg_cdc`` gives the tile sequencer a signal that is high in the cycle before a configuration copy loads the ``gpu_clk`` shadows, and ``bin_tile_ready`` is low in the cycle after that edge (finding E1). The released sources stay as they are, and the patch is applied to a copy in the build folder. The slice is unchanged.
 
 Release 1.2 adds the spare cells to the routed slice of 1.0 and the routed top of 1.1. The RTL, the netlists of synthesis and every existing cell, wire and pin stay as they are.
+
+Release 1.6 changes the top's RTL again, by ECO 3 on the routed top of 1.4 (``eco/rtl-eco3.patch``, applied after the patch of 1.1). The copy sender's load also takes the ``fab_rst_n`` port. ``cfg_cdc`` carries its registered fabric reset into ``gpu_clk`` through a ``rop_sync`` and keeps a flip-flop, ``config_current``, that is cleared while the synchronizer reads the reset and set by the next copy taken, and ``bin_tile_ready`` also takes it (findings E4 and E5). The slice is that of 1.4.

@@ -102,6 +102,17 @@ The testbench of release 1.1 is the released one with ``eco/tb.patch`` applied t
 
 Every run of the 1.1 testbench also fails when a descriptor is taken while two or more done reports wait. On the 1.0 RTL the three E1 parts fail (22 checks each in the simulator) and the others pass. ``+reports_bound=2`` and ``+status_strict=1`` fail on both RTLs, which shows the 1.0 text of the Interface chapter failing. ``runs/eco1.rst`` quotes the failures.
 
+Release 1.6 testbench
+---------------------
+
+The testbench of releases 1.6 and 1.7 is that of 1.1 with ``eco/tb-eco3.patch`` applied after it (``make eco3-sources``), and its runs are the twelve of 1.1 (``eco/dione_rop-eco3.json``, and ``eco/dione_rop-g11-eco3.json`` at 909 ps). Two runs are added, ``reset_fab_held`` and ``reset_both_sweep``, and each is also appended to the run of its family, ``reset_fab`` and ``reset_both``, because the sign-off bench holds twelve runs.
+
+- ``reset_fab_held`` holds ``fab_rst_n`` low for 64 ``fab_clk`` and 1,200 ``gpu_clk`` cycles, with four descriptors offered from the first edge that samples it. A take more than five ``gpu_clk`` periods after that edge fails, and so does any take after it until ``CTRL.enable`` is written again. The registers must read their reset values after the release, and every tile after the new configuration must complete against the reference model.
+- ``reset_both_sweep`` asserts both resets at their minimum length, ``fab_rst_n`` just after its own edge and late in the ``gpu_rst_n`` pulse, in 16 steps spread over the copy cycle, with a descriptor offered from the release on. No descriptor may be taken before ``CTRL.enable`` is written, and the held tile must then start.
+- In ``handshake_errata``, the parts ``enable_reset_fab`` and ``enable_reset_both`` fail any take later than the bound before ``CTRL.enable`` is written again, check at every offset that the waiting offer still stands, and at the end of each phase write ``CTRL.enable`` and require the waiting descriptor to be taken and its tile to complete. In 1.1 they required some offers after the fabric reset to be taken under the copy from before it.
+
+``make eco3-before-bench`` runs the two new runs, ``reset_fab``, ``reset_both`` and ``handshake_errata`` of this testbench on the 1.1 RTL, and fails unless each of them fails with a ``BENCH FAIL`` line (``runs/eco3.rst``). CI runs it.
+
 Runs outside the sign-off bench
 -------------------------------
 
@@ -144,4 +155,7 @@ Known weaknesses
 - No run of the sign-off bench classifies a buffer in which every block found a holding slot. Only ``captured_tile`` does.
 - ``busy_slice`` and ``captured_tile`` are not in the sign-off bench, so the mutant and coverage checks do not count them.
 - ``busy_slice`` predicts ready from the slice's credit timing, a credit usable two edges after its command enters the lookup register. A slice that returned its credits later would still meet the Interface chapter but would fail the run.
+- ``reset_both_sweep`` reaches only four of the eight positions of the copy cycle at 1.0 ns (3, 8, 13 and 18 ``gpu_clk`` cycles after a copy), because its window puts the ``fab_clk`` edge 1.75 ns after the ``gpu_clk`` edge. On the 1.1 RTL it fails through its check that no descriptor is taken before ``CTRL.enable`` is written, since the takes there come 4.75 periods after the reset edge, inside the bound.
+- The bound of five ``gpu_clk`` periods after a fabric reset is checked only by the runs of 1.6. The 1.1 parts of ``reset_fab`` and ``reset_both`` still allow takes for 80 ``fab_clk`` cycles after the release.
+- ``fab_clk`` has phase 0 in every run, because the clock's ``initial`` block reads ``fab_phase`` before the run selection sets it. A ``gpu_clk`` edge that falls on the reset's ``fab_clk`` edge is not reached.
 - Scan is not exercised by the testbench. The scan shift simulation (``make check-scan``) and the four-state reset simulation (``make check-reset-x``) are separate.

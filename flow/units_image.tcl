@@ -44,6 +44,12 @@ if {[info exists ::env(LAYOUT_SPARES)]} {
   dict set level ports {}
 }
 
+# cells of an ECO, alone in yellow
+if {[info exists ::env(LAYOUT_ECO)]} {
+  dict set level units [list "ECO cells" $::env(LAYOUT_ECO) 1]
+  dict set level ports {}
+}
+
 # units by name
 # Macros take no part in the vote below, because their nets say nothing of the
 # unit next to them.
@@ -80,7 +86,12 @@ set named [dict size $unit_of]
 # belong to, repeated until nothing changes, so a chain of repeaters takes the
 # unit at its end. Buffer trees of wide nets are reached once the limit is
 # lifted.
-foreach net_limit {16 1000000} {
+# The cells of an ECO stand alone and take no neighbours.
+set net_limits {16 1000000}
+if {[info exists ::env(LAYOUT_ECO)]} {
+  set net_limits {}
+}
+foreach net_limit $net_limits {
   while {[llength $open] > 0} {
     set found {}
     set still_open {}
