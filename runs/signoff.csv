@@ -55,6 +55,25 @@ dione_rop-eco2,setup_slack_ns,0.03358
 dione_rop-eco2,synth_cells,24796
 dione_rop-eco2,timed_endpoints,44838
 dione_rop-eco2,wire_length_um,558259
+dione_rop-eco3,bench_drain_cycles,1049
+dione_rop-eco3,bench_encode_cycles,128
+dione_rop-eco3,bench_fragments_per_kcycle,1989
+dione_rop-eco3,bench_latency_cycles,10
+dione_rop-eco3,bench_reports_waiting_max,4
+dione_rop-eco3,bench_slice_quads_per_kcycle,969
+dione_rop-eco3,cell_area_um2,5608.82
+dione_rop-eco3,core_area_um2,242726
+dione_rop-eco3,die_area_um2,244898
+dione_rop-eco3,excepted_endpoints,644
+dione_rop-eco3,exceptions,5
+dione_rop-eco3,hold_slack_ns,0.005629
+dione_rop-eco3,max_delays_ns,1
+dione_rop-eco3,period_ns,1
+dione_rop-eco3,power_mw,205.892
+dione_rop-eco3,setup_slack_ns,0.036809
+dione_rop-eco3,synth_cells,24756
+dione_rop-eco3,timed_endpoints,44847
+dione_rop-eco3,wire_length_um,554133
 dione_rop-g11,bench_drain_cycles,1049
 dione_rop-g11,bench_encode_cycles,128
 dione_rop-g11,bench_fragments_per_kcycle,1989
@@ -74,6 +93,25 @@ dione_rop-g11,setup_slack_ns,0.004142
 dione_rop-g11,synth_cells,24796
 dione_rop-g11,timed_endpoints,44838
 dione_rop-g11,wire_length_um,547948
+dione_rop-g11-eco3,bench_drain_cycles,1049
+dione_rop-g11-eco3,bench_encode_cycles,128
+dione_rop-g11-eco3,bench_fragments_per_kcycle,1989
+dione_rop-g11-eco3,bench_latency_cycles,10
+dione_rop-g11-eco3,bench_reports_waiting_max,4
+dione_rop-g11-eco3,bench_slice_quads_per_kcycle,969
+dione_rop-g11-eco3,cell_area_um2,5887.94
+dione_rop-g11-eco3,core_area_um2,242726
+dione_rop-g11-eco3,die_area_um2,244898
+dione_rop-g11-eco3,excepted_endpoints,644
+dione_rop-g11-eco3,exceptions,5
+dione_rop-g11-eco3,hold_slack_ns,0.009269
+dione_rop-g11-eco3,max_delays_ns,0.909
+dione_rop-g11-eco3,period_ns,0.909
+dione_rop-g11-eco3,power_mw,217.947
+dione_rop-g11-eco3,setup_slack_ns,0.004153
+dione_rop-g11-eco3,synth_cells,24756
+dione_rop-g11-eco3,timed_endpoints,44847
+dione_rop-g11-eco3,wire_length_um,548205
 dione_rop-r13,bench_drain_cycles,1049
 dione_rop-r13,bench_encode_cycles,128
 dione_rop-r13,bench_fragments_per_kcycle,1989

@@ -28,7 +28,8 @@ from = ["u_cfg_cdc.fab_rst_n$*"]
 reason = "the fabric side's registered reset, into a two-stage synchroniser in gpu_clk whose output clears config_current"
 
 # the ECO's size: eight gates and three registers of the patch, one gate that
-# it replaces
+# it replaces, and the nets whose pins changed or whose wires lay in the new
+# cells' way
 [[goal]]
 figure = "cells_added"
 max = 11
@@ -36,3 +37,7 @@ max = 11
 [[goal]]
 figure = "cells_removed"
 max = 1
+
+[[goal]]
+figure = "nets_rerouted"
+max = 23
