@@ -486,3 +486,23 @@ One row per run that reached a stage worth recording. Slack is at the slow corne
      - not read
      - 0
      - 5,886
+   * - `ECO 3 <eco3.rst>`_ on the 1.4 top
+     - 40f9eeb (be01b76 with ``eco/rtl.patch`` and ``eco/rtl-eco3.patch``)
+     - dione_rop-eco3
+     - eleven cells placed and 24 nets routed again on the routed 1.4 top, partial sign-off with ``--record``
+     - +36.8
+     - 0
+     - +5.6
+     - not read
+     - 0 (trial run's sample)
+     - 5,609
+   * - `ECO 3 <eco3.rst>`_ on the 1.5 top
+     - 40f9eeb (be01b76 with ``eco/rtl.patch`` and ``eco/rtl-eco3.patch``)
+     - dione_rop-g11-eco3
+     - eleven cells placed and 23 nets routed again on the routed 1.5 top, partial sign-off with ``--record``
+     - +4.2
+     - 0
+     - +9.3
+     - not read
+     - not run
+     - 5,888
