@@ -63,6 +63,8 @@ The ECO script (``flow/eco/apply.tcl``, ``make eco3-layout`` and ``make g11-eco3
 - A new register that scan reaches becomes its scan twin and joins the chain just ahead of that register, on the same clock net. The script writes the layout's scan report again with it. The synchronizer's flip-flops stay out of the chains, as every ``*_sync.*`` flip-flop of the top does.
 - A port is taken after its buffers, where its net first fans out, so the port keeps its buffers as its only loads. ``fab_rst_n`` passes a hold buffer and its input buffer.
 
+ECO 1 uses none of these steps. In the release clone of b58f8a9, the script of 894cbc6 and the changed one made ECO 1 on the same routed 1.0 top with equal change lists, and the DEF files of their two databases are equal byte for byte.
+
 .. list-table::
    :header-rows: 1
 
@@ -144,7 +146,7 @@ The project's own checks (``make eco3-checks``, ``make g11-eco3-checks``):
    1.7  flat setup -28.9 ps at SS on scan_out[2], 14 ends; skew 96.3 ps at SS (FAIL against 90), 81.5 ps at FF
         SCAN SHIFT PASS, RESET X PASS, SPARES PASS, BUMPS PASS, HOLD BUFFERS PASS dione_rop: 1379 of at most 1500
 
-The scan shift simulation passes through the chain that now holds ``config_current``, with the layout's scan report written again by the ECO script (chain 4, 8,316 flip-flops).
+The scan shift simulation passes through the chain that now holds ``config_current``, with the layout's scan report written again by the ECO script (chain 4, 8,316 flip-flops). ``make eco3-handoff`` and ``make g11-eco3-handoff`` wrote the views of 1.6 and 1.7 in the working build at 6b32289, in about 3 minutes each. Every SDC readback printed no warning (``dione_rop``: 2 clocks, 231 inputs, 267 outputs, six port-form files each), and both scan descriptions passed (``scan description: PASS dione_rop, 6 chains, 36093 flip-flops as flushed``).
 
 
 Not checked
