@@ -401,3 +401,35 @@ Not run
 - ``make signoff`` was not run again from a clean checkout of 4c791c8; the 1.5 top that the release bars judged was laid out in the clone of 1cc7397 after the pull, and the other nine configurations keep the judgements of that run.
 - The DRC sample of the 1.5 layouts is the sign-off command's default; no further draw was made.
 - The flat setup and the flat skew of the 1.5 top, above, stay open (README, Open items).
+
+Releases 1.6 and 1.7
+--------------------
+
+Releases 1.6 and 1.7 are the routed tops of 1.4 and 1.5 with ECO 3 (``runs/eco3.rst``). ``make signoff`` ran from a fresh clone of b58f8a9 with an empty build folder and an empty home, from 09:32 UTC, with twelve configurations. Its verdicts by the time it was stopped:
+
+.. code-block:: text
+
+   SIGNOFF PASS rop_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS rop_slice-r14: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS rop_slice-g11: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS rop_slice-eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS dione_rop: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS dione_rop-eco1: 31 passed; not applicable: antenna, rebuilt, faults
+   SIGNOFF PASS dione_rop-eco3: 31 passed; not applicable: antenna, rebuilt, faults
+   SIGNOFF PASS dione_rop-r14: 31 passed; not applicable: antenna, rebuilt, faults
+   SIGNOFF PASS dione_rop-eco2: 31 passed; not applicable: antenna, rebuilt, faults
+   (dione_rop-g11 judging from 12:20, dione_rop-r13 from 13:25, dione_rop-g11-eco3 from 13:35, make checks from 13:25)
+
+The session ended at 13:40 UTC with the run still going, before the judgements of ``dione_rop-g11``, ``dione_rop-r13`` and ``dione_rop-g11-eco3`` and the project's own checks of every release had ended, so this record gives no verdict on them. The scan shift and four-state reset simulations of the own checks had passed by then. Every layout that was compared equals the working build's byte for byte (DEF files of ``rop_slice``, ``rop_slice-r14``, ``rop_slice-g11``, ``dione_rop-r14``, ``dione_rop-eco3``, ``dione_rop-g11`` and ``dione_rop-g11-eco3``), and the own checks of the working build passed on 1.6 (``runs/eco3.rst``). The top judgements ran three at a time and took about 100 minutes each, the mutants and the DRC sample taking most of it (the DRC of ``dione_rop-eco3`` alone 6,366 s). The layouts were built one at a time between them, and the chain waited for a free job from 10:00 to 11:40 while three judgements and a waiting one held the four jobs of ``make -j 4``, so the 1.5 top was built only at 11:40 and the 1.7 top at 13:25. With twelve configurations the run needs about four and a half hours at this rate.
+
+The run of ``dione_rop-eco3`` judged frozen (ports, pins, pin order, outline, placement and clock tree against the 1.4 top, with one change of placement and three of the clock tree as excepted), goals (cells added 11, removed 1, nets routed again 26, and the limits' goals), levels on the slice run of 1.4 in the same build, record (21 figures within 2% of ``runs/signoff.csv``) and DRC on the default sample (497 of the die's 2,484 windows). Its mutants left only the two survivors of 1.1 that cannot be reached.
+
+CI (``.ci/run``, clean clone, empty home) passed 28 of 28 steps at 40f9eeb and at 9f0096a.
+
+Not run
+~~~~~~~
+
+- The verdicts of ``dione_rop-g11``, ``dione_rop-r13`` and ``dione_rop-g11-eco3`` and of the project's own checks in this run. The clone's 1.7 top equals the working build's byte for byte (DEF), on which the partial runs of ``runs/eco3.rst`` passed (function at 909 ps, timing, frozen, equivalence, crossings, power and goals) and the own checks found the two misses of 1.5. No whole run of ``dione_rop-g11-eco3`` has ended.
+- The release bars (``signoff run --release``) were not run on ``dione_rop-eco3`` or ``dione_rop-g11-eco3``.
+- ``make handoff`` was not run in the release clone; ``make eco3-handoff`` and ``make g11-eco3-handoff`` ran in the working build (``runs/eco3.rst``).
+
