@@ -25,7 +25,7 @@ Clocks and resets
      - in
      - reset of the ``fab_clk`` domain, active low, synchronous
 
-Each reset is sampled on the rising edge of its own clock. It may be asserted at any time and must be released on an edge of its own clock, as AMBA requires. It must be held low for at least two rising edges of its own clock. Both resets can be asserted alone or together, in any order. When both are asserted, the fabric reset acts on the ``gpu_clk`` side as it does alone (below), whichever reset comes first and however long either is held.
+Each reset is sampled on the rising edge of its own clock. It may be asserted at any time and must be released on an edge of its own clock, as AMBA requires. It must be held low for at least two rising edges of its own clock. Both resets can be asserted alone or together, in any order. When both are asserted, the fabric reset acts on the ``gpu_clk`` side as it does alone (below), and no descriptor is taken after the release edge of ``gpu_rst_n`` until software sets ``CTRL.enable`` again, whichever reset comes first and however long either is held.
 
 A transfer on any port is taken at a rising edge at which its valid and ready are both high and the reset of its domain is high. From the first rising edge at which a reset is sampled low, every ready and valid output of that domain is low, and ``ahb_hreadyout`` is high. The logic behind the ports is cleared at the next edge. Call the first edge at which the reset is sampled high again the release edge. The domain runs normally from the edge after it, so an AHB-Lite address phase driven in the first cycle after the release edge is taken.
 
@@ -39,7 +39,7 @@ A reset of ``fab_clk`` alone:
 
 - returns every register to its reset value, so ``CTRL.enable`` is 0.
 - leaves a tile that has already started running to its end, with the values that it took at its start.
-- stops new tiles. No descriptor is taken later than five ``gpu_clk`` periods after the first ``fab_clk`` edge at which ``fab_rst_n`` is sampled low, and none after that until software sets ``CTRL.enable`` again. The copy sender loads no copy at an edge at which ``fab_rst_n`` is sampled low. The ``gpu_clk`` side carries the registered fabric reset through a two-stage synchronizer, and from the edge after the synchronizer reads it low, it treats ``CTRL.enable`` as 0 until it takes the first copy made after the release, which carries enable 0. This holds for any ``fab_clk`` period in the range of the table above.
+- stops new tiles. No descriptor is taken later than five ``gpu_clk`` periods after the first ``fab_clk`` edge at which ``fab_rst_n`` is sampled low, and none after that until software sets ``CTRL.enable`` again. The copy sender loads no copy at an edge at which ``fab_rst_n`` is sampled low. The ``gpu_clk`` side carries the registered fabric reset through a two-stage synchronizer, and from the edge after the synchronizer reads it low, it treats ``CTRL.enable`` as 0 until it takes the first copy made after the release, which carries enable 0 unless software has already set it. This holds for any ``fab_clk`` period in the range of the table above.
 - never gives the ``gpu_clk`` side a mix of old and reset values: each copy is taken whole or not at all.
 
 Fragment ports

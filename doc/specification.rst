@@ -187,7 +187,7 @@ Packer. The packer keeps the 256 modes of the draining tile and a drain FIFO of 
 
 Measured in the packer's unit testbench (``tests/unit/packer_tb.sv``): a fully raw tile took 1,047 cycles from ``drain_start`` to its last response with an always-ready slave.
 
-Configuration. The fabric side copies its RW registers whole into a holding register without reset and runs a four-phase request and acknowledge handshake through two-stage synchronizers. The ``gpu_clk`` side takes the holding register into its shadow registers when it sees the request. The copy runs again as soon as the previous one has ended, so after either reset the whole set is copied again without any special case. No copy is loaded at an edge at which ``fab_rst_n`` is sampled low, and the ``gpu_clk`` side carries the registered fabric reset through a synchronizer of its own and counts the shadow's enable only from the first copy that it takes after the reset, so that no tile starts under a copy made before a fabric reset (Interface, Clocks and resets). Status comes back the same way, and carries the ``gpu_clk`` side's ``synced`` flag for ``STATUS``.
+Configuration. The fabric side copies its RW registers whole into a holding register without reset and runs a four-phase request and acknowledge handshake through two-stage synchronizers. The ``gpu_clk`` side takes the holding register into its shadow registers when it sees the request. The copy runs again as soon as the previous one has ended, so after either reset the whole set is copied again without any special case. No copy is loaded at an edge at which ``fab_rst_n`` is sampled low, and the ``gpu_clk`` side carries the registered fabric reset through a synchronizer of its own and counts the shadow's enable only from the first copy that it takes after the reset, so that new tiles stop as the Interface chapter states (Clocks and resets). Status comes back the same way, and carries the ``gpu_clk`` side's ``synced`` flag for ``STATUS``.
 
 The request and acknowledge synchronizers and the receiving side's acknowledge reset to 1, so after a reset of either side nothing is loaded or taken until the other side has been seen idle. The status sender also waits 16 ``gpu_clk`` cycles after its reset before the first load, because the fabric side may still take a request that the reset cut short up to three ``fab_clk`` cycles later. An error clear travels as a bit of the copy that is set when any write of ``CTRL.err_clear`` has not yet been sent, so several clears within one copy give one clear. The ``gpu_clk`` shadows read 0 until the first copy after a reset. ``ahb_hrdata`` is decoded from the registers in the data phase with no read-data register.
 

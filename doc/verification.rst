@@ -155,7 +155,7 @@ Known weaknesses
 - No run of the sign-off bench classifies a buffer in which every block found a holding slot. Only ``captured_tile`` does.
 - ``busy_slice`` and ``captured_tile`` are not in the sign-off bench, so the mutant and coverage checks do not count them.
 - ``busy_slice`` predicts ready from the slice's credit timing, a credit usable two edges after its command enters the lookup register. A slice that returned its credits later would still meet the Interface chapter but would fail the run.
-- ``reset_both_sweep`` reaches only four of the eight positions of the copy cycle at 1.0 ns (3, 8, 13 and 18 ``gpu_clk`` cycles after a copy), because its window puts the ``fab_clk`` edge 1.75 ns after the ``gpu_clk`` edge. On the 1.1 RTL it fails through its check that no descriptor is taken before ``CTRL.enable`` is written, since the takes there come 4.75 periods after the reset edge, inside the bound.
+- ``reset_both_sweep`` reaches only four of the eight positions of the copy cycle at 1.0 ns (3, 8, 13 and 18 ``gpu_clk`` cycles after a copy), because its window puts the ``fab_clk`` edge 1.75 ns after the ``gpu_clk`` edge. On the 1.1 RTL it fails through its check that no descriptor is taken before ``CTRL.enable`` is written, since the takes there come 4.75 periods after the fabric reset's edge and after the release edge of ``gpu_rst_n``.
 - The bound of five ``gpu_clk`` periods after a fabric reset is checked only by the runs of 1.6. The 1.1 parts of ``reset_fab`` and ``reset_both`` still allow takes for 80 ``fab_clk`` cycles after the release.
 - ``fab_clk`` has phase 0 in every run, because the clock's ``initial`` block reads ``fab_phase`` before the run selection sets it. A ``gpu_clk`` edge that falls on the reset's ``fab_clk`` edge is not reached.
 - Scan is not exercised by the testbench. The scan shift simulation (``make check-scan``) and the four-state reset simulation (``make check-reset-x``) are separate.
