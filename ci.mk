@@ -22,7 +22,8 @@ ci-g11-function: eco-sources
 ci-eco3-function: eco3-sources
 	signoff run signoff/$(ECO3_NAME).toml -j $(CI_JOBS) --only lock,design,bench --out $(BUILD)/signoff/ci-eco3-function
 
-# the same at the 909 ps period of the 1.1 GHz grade (release 1.7)
+# the same at the 909 ps period of the 1.1 GHz grade, on the withdrawn ECO of the
+# 1.5 top; not a step of CI
 ci-g11-eco3-function: eco3-sources
 	signoff run signoff/$(G11_ECO3_NAME).toml -j $(CI_JOBS) --only lock,design,bench --out $(BUILD)/signoff/ci-g11-eco3-function
 
@@ -90,7 +91,7 @@ ci-early-top:
 	  --out $(BUILD)/signoff/ci-early-dione_rop
 
 # Every step runs even after one has failed, so that a run shows all that fails, and the run fails if any did.
-CI_STEPS = ci-function ci-eco-function ci-g11-function ci-eco3-function ci-g11-eco3-function eco3-before-bench bumps-cases spares-cases hold-count-cases hold-stages-cases hold-account-cases \
+CI_STEPS = ci-function ci-eco-function ci-g11-function ci-eco3-function eco3-before-bench bumps-cases spares-cases hold-count-cases hold-stages-cases hold-account-cases \
   scan-description-cases handoff-budget-cases vt-mix-cases review-bench \
   synth-slice slice-place slice-placed-views slice-placed-check placed-cases slice-check slice-rules layout-cases \
   ci-equiv ci-early-slice synth-top ci-early-top checks-bad

@@ -2,21 +2,23 @@
 # rebuilt to GDS, the ECO of release 1.1 is made on the routed top, the
 # spares of release 1.2 are added to the routed slice and top, the top of
 # release 1.3 is laid out again, both levels of releases 1.4 and 1.5 are
-# laid out again, and ECO 3 is made on the routed tops of 1.4 (release 1.6)
-# and 1.5 (release 1.7).
+# laid out again, and ECO 3 is made on the routed top of 1.4 (release 1.6).
 # The sign-off command judges each, and the project's own
 # checks run on the routed layouts of every release.
 #
 # The layouts are built one at a time, slices first, and each judgement starts
 # as soon as its own layout is built, so that building and judging overlap.
 # A top's judgement holds up to 10 GB, and five at once ran out of the
-# machine's 47 GB, so three judgements run beside the build.
+# machine's 47 GB, so three judgements run beside the build or the checks.
+# A judgement that waits for a slot holds a make job while it waits, so make
+# gets a job for every judgement and one for the build chain or the checks,
+# and the slots alone bound how many judgements run.
 SIGNOFF_JOBS ?= 4
 SIGNOFF_PARALLEL ?= 3
 SIGNOFF_OUT := $(BUILD)/signoff
 SIGNOFF_BUILT := $(SIGNOFF_OUT)/built
 SIGNOFF_LEVELS = rop_slice dione_rop $(ECO_NAME) $(SLICE_ECO2_NAME) $(TOP_ECO2_NAME) $(R13_NAME) \
-  $(SLICE_R14_NAME) $(R14_NAME) $(SLICE_G11_NAME) $(G11_NAME) $(ECO3_NAME) $(G11_ECO3_NAME)
+  $(SLICE_R14_NAME) $(R14_NAME) $(SLICE_G11_NAME) $(G11_NAME) $(ECO3_NAME)
 
 # The run stands for a commit, so tracked files must be as committed.
 signoff-checkout:
@@ -27,7 +29,7 @@ signoff-checkout:
 # every stage of both levels is cleared, so that nothing built before is reused
 signoff-clean:
 	rm -rf $(BUILD)/synth/rop_slice $(BUILD)/synth/dione_rop $(BUILD)/synth/$(ECO_NAME) $(ECO_BUILD) \
-	  $(BUILD)/synth/$(ECO3_NAME) $(ECO3_BUILD) $(ECO3_VIEWS) $(G11_ECO3_VIEWS) \
+	  $(BUILD)/synth/$(ECO3_NAME) $(ECO3_BUILD) $(ECO3_VIEWS) \
 	  $(LAYOUT_BUILD)/inputs $(SLICE_VIEWS) $(TOP_VIEWS) $(ECO_VIEWS) $(SLICE_ECO2_VIEWS) $(TOP_ECO2_VIEWS) $(R13_VIEWS) \
 	  $(SLICE_R14_VIEWS) $(R14_VIEWS) $(SLICE_G11_VIEWS) $(G11_VIEWS) $(SIGNOFF_BUILT) \
 	  $(foreach level,rop_slice dione_rop,$(foreach kind,results logs objects reports,$(LAYOUT_BUILD)/$(kind)/asap7/$(level)))
@@ -36,7 +38,7 @@ signoff-clean:
 # serially within itself and leaves a stamp that its judgement waits for.
 signoff_build = $(MAKE) -j1 --no-print-directory
 SIGNOFF_BUILD_ORDER = rop_slice $(SLICE_R14_NAME) $(SLICE_G11_NAME) dione_rop $(ECO_NAME) eco2 $(R13_NAME) $(R14_NAME) \
-  $(ECO3_NAME) $(G11_NAME) $(G11_ECO3_NAME)
+  $(ECO3_NAME) $(G11_NAME)
 SIGNOFF_BUILD_rop_slice = synth-slice slice-views slice-final-rules slice-typical-view
 SIGNOFF_BUILD_$(SLICE_R14_NAME) = slice-r14-views slice-r14-final-rules
 SIGNOFF_BUILD_$(SLICE_G11_NAME) = slice-g11-views slice-g11-final-rules
@@ -47,7 +49,6 @@ SIGNOFF_BUILD_$(R13_NAME) = r13-views r13-final-rules
 SIGNOFF_BUILD_$(R14_NAME) = r14-views r14-final-rules
 SIGNOFF_BUILD_$(ECO3_NAME) = synth-eco3 eco3-views eco3-final-rules
 SIGNOFF_BUILD_$(G11_NAME) = g11-views g11-final-rules
-SIGNOFF_BUILD_$(G11_ECO3_NAME) = g11-eco3-views g11-eco3-final-rules
 
 # the build that makes each judged layout
 SIGNOFF_BUILT_$(SLICE_ECO2_NAME) = eco2
@@ -71,9 +72,11 @@ signoff-build: $(SIGNOFF_BUILT)/$(lastword $(SIGNOFF_BUILD_ORDER))
 # run lists all that is open. SIGNOFF OPEN and PARTIAL exit 0 but are not
 # signed off, so each verdict is read from the last line of its log. A top
 # is judged after the slice that it holds, whose own run must have judged the
-# slice's GDS. The checks are called through a variable, so that make -n
-# prints that line instead of running it.
-signoff_checks = $(MAKE) --no-print-directory -k checks eco-checks eco2-checks r13-checks r14-checks g11-checks eco3-checks g11-eco3-checks
+# slice's GDS. The project's own checks of each release give a verdict of
+# their own. They are called through a variable, so that make -n prints that
+# line instead of running them.
+SIGNOFF_CHECKS = checks eco-checks eco2-checks r13-checks r14-checks g11-checks eco3-checks
+signoff_check = $(MAKE) --no-print-directory -k
 
 SIGNOFF_AFTER_dione_rop = rop_slice
 SIGNOFF_AFTER_$(ECO_NAME) = rop_slice
@@ -82,7 +85,9 @@ SIGNOFF_AFTER_$(R13_NAME) = $(SLICE_ECO2_NAME)
 SIGNOFF_AFTER_$(R14_NAME) = $(SLICE_R14_NAME)
 SIGNOFF_AFTER_$(G11_NAME) = $(SLICE_G11_NAME)
 SIGNOFF_AFTER_$(ECO3_NAME) = $(SLICE_R14_NAME)
-SIGNOFF_AFTER_$(G11_ECO3_NAME) = $(SLICE_G11_NAME)
+
+# The levels of the current release are judged with the release bars.
+SIGNOFF_RELEASE = $(SLICE_R14_NAME) $(ECO3_NAME)
 
 # A judgement takes one of SIGNOFF_PARALLEL lock files and waits while all
 # are held, so that the build and the checks never push the count over it.
@@ -92,8 +97,8 @@ signoff_slots = $(shell seq $(SIGNOFF_PARALLEL))
 $(SIGNOFF_OUT)/%.verdict: $$(call signoff_built,$$*) $$(addprefix $(SIGNOFF_OUT)/,$$(addsuffix .verdict,$$(SIGNOFF_AFTER_$$*)))
 	@while :; do \
 	  for slot in $(signoff_slots); do \
-	    flock -n -E 99 $(SIGNOFF_OUT)/slot$$slot.lock sh -c 'echo "signoff run signoff/$*.toml"; \
-	      TMPDIR=/tmp signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$* > $(SIGNOFF_OUT)/$*.log 2>&1; \
+	    flock -n -E 99 $(SIGNOFF_OUT)/slot$$slot.lock sh -c 'echo "signoff run signoff/$*.toml$(if $(filter $*,$(SIGNOFF_RELEASE)), --release)"; \
+	      TMPDIR=/tmp signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) $(if $(filter $*,$(SIGNOFF_RELEASE)),--release) --out $(SIGNOFF_OUT)/$* > $(SIGNOFF_OUT)/$*.log 2>&1; \
 	      exit 0'; \
 	    test $$? -eq 99 || break 2; \
 	  done; \
@@ -104,10 +109,14 @@ $(SIGNOFF_OUT)/%.verdict: $$(call signoff_built,$$*) $$(addprefix $(SIGNOFF_OUT)
 	echo "$* $${verdict:-NONE}" > $@
 
 $(SIGNOFF_OUT)/checks.verdict: $(SIGNOFF_BUILT)/$(lastword $(SIGNOFF_BUILD_ORDER))
-	@echo "make checks"
-	@$(signoff_checks) > $(SIGNOFF_OUT)/checks.log 2>&1 \
-	  && echo "checks PASS" > $@ \
-	  || { grep -h 'FAIL' $(SIGNOFF_OUT)/checks.log | head -20; echo "checks FAIL" > $@; }
+	@rm -f $@.part
+	@for target in $(SIGNOFF_CHECKS); do \
+	  echo "make $$target"; \
+	  if $(signoff_check) $$target > $(SIGNOFF_OUT)/$$target.log 2>&1; then verdict=PASS; \
+	  else grep -h 'FAIL' $(SIGNOFF_OUT)/$$target.log | head -20; verdict=FAIL; fi; \
+	  echo "$$target $$verdict" | tee -a $@.part; \
+	done
+	@mv $@.part $@
 
 # the checks first, so that they take the build's place once it ends
 signoff-runs: $(addprefix $(SIGNOFF_OUT)/,$(addsuffix .verdict,checks $(SIGNOFF_LEVELS)))
@@ -117,14 +126,16 @@ signoff:
 	$(MAKE) --no-print-directory signoff-clean
 	@mkdir -p $(SIGNOFF_OUT)
 	@rm -f $(SIGNOFF_OUT)/verdicts.txt $(SIGNOFF_OUT)/*.verdict
-	@start=$$(date +%s); $(MAKE) --no-print-directory -k -j $$(( $(SIGNOFF_PARALLEL) + 1 )) signoff-runs; \
+	@start=$$(date +%s); $(MAKE) --no-print-directory -k -j $(words checks $(SIGNOFF_LEVELS)) signoff-runs; \
 	echo "signoff: builds and judgements took $$(( $$(date +%s) - start )) s"
-	@for level in $(SIGNOFF_LEVELS) checks; do \
+	@for level in $(SIGNOFF_LEVELS); do \
 	  cat $(SIGNOFF_OUT)/$$level.verdict 2> /dev/null || echo "$$level NOT-BUILT"; \
 	done > $(SIGNOFF_OUT)/verdicts.txt
+	@cat $(SIGNOFF_OUT)/checks.verdict >> $(SIGNOFF_OUT)/verdicts.txt 2> /dev/null \
+	  || for target in $(SIGNOFF_CHECKS); do echo "$$target NOT-RUN"; done >> $(SIGNOFF_OUT)/verdicts.txt
 	@passed=$$(awk '$$2 == "PASS" {printf " %s", $$1}' $(SIGNOFF_OUT)/verdicts.txt); \
 	open=$$(awk '$$2 != "PASS" {printf " %s (%s)", $$1, $$2}' $(SIGNOFF_OUT)/verdicts.txt); \
 	echo "signoff: passed$${passed:- nothing}, not signed off$${open:- nothing}"; \
-	test -z "$$open" && test $$(wc -l < $(SIGNOFF_OUT)/verdicts.txt) -eq $(words $(SIGNOFF_LEVELS) checks)
+	test -z "$$open" && test $$(wc -l < $(SIGNOFF_OUT)/verdicts.txt) -eq $(words $(SIGNOFF_LEVELS) $(SIGNOFF_CHECKS))
 
 .PHONY: signoff signoff-checkout signoff-clean signoff-build signoff-runs

@@ -142,7 +142,7 @@ eco2-handoff: eco2-views
 	@wc -l $(ECO2_HANDOFF_OUT)/*/*.spares.txt
 
 # every release
-handoff: eco-handoff eco2-handoff r13-handoff r14-handoff g11-handoff eco3-handoff g11-eco3-handoff
+handoff: eco-handoff eco2-handoff r13-handoff r14-handoff g11-handoff eco3-handoff
 
 .PHONY: eco2-handoff
 

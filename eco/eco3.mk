@@ -142,10 +142,11 @@ eco3-handoff: eco3-views
 
 .PHONY: eco3-handoff
 
-# Release 1.7: the same patch on the routed top of the 1.1 GHz grade (1.5),
-# which was laid out from the same netlist of 1.1. Its repair rebuilt the
-# gate that gives the next state of bin_tile_ready, so that gate has its own
-# lines.
+# The same patch on the routed top of the 1.1 GHz grade (1.5), which was laid
+# out from the same netlist of 1.1; it was release 1.7, which is withdrawn.
+# Its repair rebuilt the gate that gives the next state of bin_tile_ready, so
+# that gate has its own lines. These rules stay outside make signoff, make
+# handoff and CI; make signoff and CI last ran them at 10da9c0.
 G11_ECO3_EDITS := eco/eco3-g11-edits.txt
 G11_ECO3_NAME := dione_rop-g11-eco3
 G11_ECO3_VARIANT := g11e3
