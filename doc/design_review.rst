@@ -185,10 +185,10 @@ The design review of the plan lists findings made from the requirements and the 
    * - E4
      - With both resets at their minimum length, ``fab_rst_n`` asserted just after its own edge late in the ``gpu_rst_n`` pulse, a configuration copy that the fabric side loads at the edge that first samples the reset, with ``CTRL.enable`` still 1, is taken by the ``gpu_clk`` side after its own reset, and a waiting descriptor is taken though ``CTRL.enable`` reads 0. It was first seen at 909 ps (``reset_both``, step 14, descriptor (54,8)) and also occurs at 1.0 ns.
      - high
-     - ECO 3 (releases 1.6 and 1.7): the copy's load in ``cfg_cdc`` also takes the ``fab_rst_n`` port, and ``bin_tile_ready`` takes ``config_current``, which a synchronizer of the fabric reset clears until the next copy. ``reset_both_sweep`` fails on the 1.1 RTL in 4 of 16 steps at 1.0 ns and passes on 1.6.
+     - ECO 3 (release 1.6): the copy's load in ``cfg_cdc`` also takes the ``fab_rst_n`` port, and ``bin_tile_ready`` takes ``config_current``, which a synchronizer of the fabric reset clears until the next copy. ``reset_both_sweep`` fails on the 1.1 RTL in 4 of 16 steps at 1.0 ns and passes on 1.6.
      - ``+test=reset_both`` (part ``reset_both_sweep``), ``make eco3-before-bench``, ``runs/eco3.rst``
    * - E5
      - With ``fab_rst_n`` held low while ``gpu_rst_n`` stays high, the ``gpu_clk`` side keeps its copy with ``CTRL.enable`` at 1 and takes a descriptor about every 128 ``fab_clk`` cycles while the reset lasts, each written with the bases from before the reset, though every register reads its reset value.
      - high
-     - ECO 3 (releases 1.6 and 1.7), the same change. No descriptor is taken later than five ``gpu_clk`` periods after the first ``fab_clk`` edge that samples the reset, and none after that until software sets ``CTRL.enable`` (Interface chapter, Clocks and resets). ``reset_fab_held`` fails on the 1.1 RTL (four takes, the last 627 ``gpu_clk`` cycles after the reset) and passes on 1.6.
+     - ECO 3 (release 1.6), the same change. No descriptor is taken later than five ``gpu_clk`` periods after the first ``fab_clk`` edge that samples the reset, and none after that until software sets ``CTRL.enable`` (Interface chapter, Clocks and resets). ``reset_fab_held`` fails on the 1.1 RTL (four takes, the last 627 ``gpu_clk`` cycles after the reset) and passes on 1.6.
      - ``+test=reset_fab`` (part ``reset_fab_held``), ``make eco3-before-bench``, ``runs/eco3.rst``

@@ -11,7 +11,7 @@ Resets
 - ``gpu_rst_n`` must also reset the AXI interconnect port that the write master drives, and the binner's tile and done handshakes. A ``gpu_clk`` reset in mid-burst then leaves both sides idle, and no response or done report of the old tiles arrives afterwards.
 - ``fab_rst_n`` must reset the AHB-Lite interconnect port of the slave.
 - After ``fab_rst_n`` alone, software must write the configuration again and set ``CTRL.enable`` before new tiles start. The tile in progress completes.
-- Releases 1.0 to 1.5 can take descriptors after a fabric reset under the configuration from before it (findings E4 and E5, Design review). A chip with one of them must keep the binner from offering a tile after a fabric reset until software has written ``CTRL`` again. Releases 1.6 and 1.7 stop within five ``gpu_clk`` periods of the first ``fab_clk`` edge that samples the reset and need no such measure.
+- Releases 1.0 to 1.5 can take descriptors after a fabric reset under the configuration from before it (findings E4 and E5, Design review). A chip with one of them must keep the binner from offering a tile after a fabric reset until software has written ``CTRL`` again. Release 1.6 stops within five ``gpu_clk`` periods of the first ``fab_clk`` edge that samples the reset and needs no such measure. The 1.1 GHz grade has no release with that repair: its release is 1.5, which lacks the repair of ECO 3 and needs the binner measure above.
 - After ``gpu_rst_n`` alone, the tiles in flight are lost and must be rendered again. The registers keep their values and the block starts taking descriptors as soon as the copy has reached the ``gpu_clk`` side.
 - While ``gpu_rst_n`` is low, ``STATUS``, ``TILE_COUNT`` and ``ERROR`` keep the last values copied before it, ``busy`` included. Software that must know that the ``gpu_clk`` side was reset reads ``TILE_COUNT`` back at 0 after the release (erratum E3 of release 1.0).
 
@@ -135,7 +135,7 @@ The chip must feed at least these bumps. The block's own drop budget of 3%, shar
 Hand-off views
 --------------
 
-``make handoff`` writes the views of every release: those of 1.0 into ``build/handoff/rop_slice`` and ``build/handoff/dione_rop``, those of 1.1 into ``build/handoff-1.1`` (``make eco-handoff``), those of 1.2 into ``build/handoff-1.2`` (``make eco2-handoff``), those of 1.3 into ``build/handoff-1.3`` (``make r13-handoff``), those of 1.4 into ``build/handoff-1.4`` (``make r14-handoff``) those of 1.5, the 1.1 GHz grade, into ``build/handoff-1.5`` (``make g11-handoff``), those of 1.6 into ``build/handoff-1.6`` (``make eco3-handoff``) and those of 1.7 into ``build/handoff-1.7`` (``make g11-eco3-handoff``). ``make handoff-views`` writes one release's views, by default those of 1.0. ``HANDOFF_OUT`` names another folder, and ``HANDOFF_SLICE_RESULTS``, ``HANDOFF_SLICE_VIEWS`` and ``HANDOFF_TOP_RESULTS`` name other layouts. One release takes about 1.5 minutes from an empty folder with four threads.
+``make handoff`` writes the views of every release: those of 1.0 into ``build/handoff/rop_slice`` and ``build/handoff/dione_rop``, those of 1.1 into ``build/handoff-1.1`` (``make eco-handoff``), those of 1.2 into ``build/handoff-1.2`` (``make eco2-handoff``), those of 1.3 into ``build/handoff-1.3`` (``make r13-handoff``), those of 1.4 into ``build/handoff-1.4`` (``make r14-handoff``), those of 1.5, the 1.1 GHz grade, into ``build/handoff-1.5`` (``make g11-handoff``), and those of 1.6 into ``build/handoff-1.6`` (``make eco3-handoff``). ``make handoff-views`` writes one release's views, by default those of 1.0. ``HANDOFF_OUT`` names another folder, and ``HANDOFF_SLICE_RESULTS``, ``HANDOFF_SLICE_VIEWS`` and ``HANDOFF_TOP_RESULTS`` name other layouts. One release takes about 1.5 minutes from an empty folder with four threads.
 
 .. list-table::
    :header-rows: 1
@@ -443,11 +443,11 @@ What such a change must still show:
 The 1.1 GHz grade
 -----------------
 
-Release 1.5 is the same block at a ``gpu_clk`` of 1.1 GHz (909 ps at SS), and release 1.7 is 1.5 with ECO 3, as 1.6 is 1.4 with it. Its LEF, pin order, outlines and RTL are those of 1.4, so a chip takes it in place of 1.4 with the same floorplan and abstracts. The chip must change the following:
+Release 1.5 is the same block at a ``gpu_clk`` of 1.1 GHz (909 ps at SS). It lacks the repair of ECO 3, so a chip that takes it needs the binner measure of the section on resets. Its LEF, pin order, outlines and RTL are those of 1.4, so a chip takes it in place of 1.4 with the same floorplan and abstracts. The chip must change the following:
 
 - ``gpu_clk`` runs at 909 ps with the uncertainty and derates of 1.0 GHz. ``fab_clk`` and scan shift do not change.
 - The port budgets outside the block stay in picoseconds (fragment ports 450 ps, binner handshake 350 ps, AXI 500 ps, AHB-Lite 1.1 ns, ``gpu_rst_n`` 300 ps). The block's share of each cycle is 91 ps shorter, and the chip's share does not change.
-- The Liberty views, netlists, parasitics and SDC files of 1.5 or 1.7 replace those of 1.4 or 1.6. The SDC files of the grade are written at 909 ps in the port form of 1.4 (one file for each mode and corner), and the crossing bound in them is 909 ps.
+- The Liberty views, netlists, parasitics and SDC files of 1.5 replace those of 1.4 or 1.6. The SDC files of the grade are written at 909 ps in the port form of 1.4 (one file for each mode and corner), and the crossing bound in them is 909 ps.
 - The slice's own constraints give ``gpu_rst_n`` 709 ps outside the slice, the period less the 200 ps that the slice keeps, because the top spreads the reset to all eight slices. This matters only to a chip that places the slice on its own.
 - The cycle figures of the Interface chapter do not change. In nanoseconds the fragment latency bound becomes 9.09 ns and the raw drain 1,000 ns.
 

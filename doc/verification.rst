@@ -105,7 +105,7 @@ Every run of the 1.1 testbench also fails when a descriptor is taken while two o
 Release 1.6 testbench
 ---------------------
 
-The testbench of releases 1.6 and 1.7 is that of 1.1 with ``eco/tb-eco3.patch`` applied after it (``make eco3-sources``), and its runs are the twelve of 1.1 (``eco/dione_rop-eco3.json``, and ``eco/dione_rop-g11-eco3.json`` at 909 ps). Two runs are added, ``reset_fab_held`` and ``reset_both_sweep``, and each is also appended to the run of its family, ``reset_fab`` and ``reset_both``, because the sign-off bench holds twelve runs.
+The testbench of release 1.6 is that of 1.1 with ``eco/tb-eco3.patch`` applied after it (``make eco3-sources``), and its runs are the twelve of 1.1 (``eco/dione_rop-eco3.json``). Two runs are added, ``reset_fab_held`` and ``reset_both_sweep``, and each is also appended to the run of its family, ``reset_fab`` and ``reset_both``, because the sign-off bench holds twelve runs.
 
 - ``reset_fab_held`` holds ``fab_rst_n`` low for 64 ``fab_clk`` and 1,200 ``gpu_clk`` cycles, with four descriptors offered from the first edge that samples it. A take more than five ``gpu_clk`` periods after that edge fails, and so does any take after it until ``CTRL.enable`` is written again. The registers must read their reset values after the release, and every tile after the new configuration must complete against the reference model.
 - ``reset_both_sweep`` asserts both resets at their minimum length, ``fab_rst_n`` just after its own edge and late in the ``gpu_rst_n`` pulse, in 16 steps spread over the copy cycle, with a descriptor offered from the release on. No descriptor may be taken before ``CTRL.enable`` is written, and the held tile must then start.

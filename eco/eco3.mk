@@ -227,3 +227,22 @@ g11-eco3-handoff: g11-eco3-views
 	@wc -l $(G11_ECO3_HANDOFF_OUT)/*/*.spares.txt
 
 .PHONY: g11-eco3-handoff
+
+# The port budgets' reference register on the flat design of the 1.5 top and of
+# the same top with ECO 3, at SS in the functional mode, with the reference of
+# each named in both (runs/eco3.rst, the flat setup of the withdrawn 1.7).
+G11_ECO3_REFERENCES = u_slice5/u_encoder.u_hold_slots.g_slot[1].g_quad[0].stored[91]\#_SDFF_PP0_/CLK \
+  u_write_packer.beat_data[114]\#_SDFFE_PP0P_/CLK
+
+g11-eco3-reference: $(ECO3_SRC)/patched
+	$(MAKE) --no-print-directory reference-pin-run $(G11_CHECKS) REFERENCE_PINS='$(G11_ECO3_REFERENCES)'
+	$(MAKE) --no-print-directory reference-pin-run $(G11_ECO3_CHECKS) REFERENCE_PINS='$(G11_ECO3_REFERENCES)'
+
+reference-pin-run:
+	@mkdir -p $(CHECKS_BUILD)/flat
+	@echo "reference pin of $(CHECK_NETLIST_dione_rop):"
+	@$(call check_flat,scripts/reference_pin.tcl,slow,func,$(CHECKS_BUILD)/flat/reference_pin.log) \
+	  || { tail -5 $(CHECKS_BUILD)/flat/reference_pin.log; exit 1; }
+	@grep -E '^(gpu_clk|nearest|chosen|named|reference)' $(CHECKS_BUILD)/flat/reference_pin.log
+
+.PHONY: g11-eco3-reference reference-pin-run

@@ -1,7 +1,7 @@
 ECO 3: fabric reset across the configuration crossing
 =====================================================
 
-ECO 3 makes the ``gpu_clk`` side stop taking descriptors after a fabric reset until software sets ``CTRL.enable`` again, as the Interface chapter (Clocks and resets) states. It is made on the routed top of 1.4 (release 1.6) and on the routed top of 1.5, the 1.1 GHz grade (release 1.7). The slices are those of 1.4 and 1.5.
+ECO 3 makes the ``gpu_clk`` side stop taking descriptors after a fabric reset until software sets ``CTRL.enable`` again, as the Interface chapter (Clocks and resets) states. It is made on the routed top of 1.4 (release 1.6) and was made on the routed top of 1.5, the 1.1 GHz grade, as release 1.7, which is withdrawn (below). The slices are those of 1.4 and 1.5.
 
 Failures on the 1.1 RTL
 -----------------------
@@ -148,6 +148,38 @@ The project's own checks (``make eco3-checks``, ``make g11-eco3-checks``):
 
 The scan shift simulation passes through the chain that now holds ``config_current``, with the layout's scan report written again by the ECO script (chain 4, 8,316 flip-flops). ``make eco3-handoff`` and ``make g11-eco3-handoff`` wrote the views of 1.6 and 1.7 in the working build at 6b32289, in about 3 minutes each. Every SDC readback printed no warning (``dione_rop``: 2 clocks, 231 inputs, 267 outputs, six port-form files each), and both scan descriptions passed (``scan description: PASS dione_rop, 6 chains, 36093 flip-flops as flushed``).
 
+
+The flat setup of the 1.7 top, and its withdrawal
+-------------------------------------------------
+
+The project's flat timing check gives the 1.5 top -16.3 ps at SS in the functional mode on ``scan_out[2]`` with 13 ends missing, and the same top with ECO 3 -28.9 ps on the same path with 14 (both run again in the working build at 6df3cb7 on the layouts of b58f8a9, which equal those of the clean clone byte for byte). The two reports of that path, set side by side, differ only in the capture side:
+
+.. code-block:: text
+
+                                          1.5 top      1.5 top + ECO 3
+   launch clock, gpu_clk to the CLK pin   483.7 ps     483.7 ps   (same 13 stages, each delay equal)
+   data, QN to scan_out[2]                359.8 ps     359.8 ps   (same 10 stages, each delay equal)
+   data arrival                           843.5 ps     843.5 ps
+   capture: port budget's reference pin   u_slice5/...g_quad[0].stored[91]   u_write_packer.beat_data[114]
+   its clock arrival (909 ps edge)        1,334.6 ps   1,334.4 ps
+   clock reconvergence pessimism credit   +22.6 ps     +10.1 ps
+   uncertainty, output delay              -30, -500    -30, -500
+   required                               827.2 ps     814.6 ps
+   slack                                  -16.3 ps     -28.9 ps
+
+Each run read the slice's extraction of 1.5 and its own top's extraction (``6_final.spef`` of the variants ``g11s`` and ``g11e3``). No delay of the launching clock or of the data path moved. The output budget of ``scan_out`` counts from the register that the sign-off command's SDC helper finds nearest the mean clock arrival (``at_mean_arrival``), and the credit of reconvergence pessimism is the clock path that the launching register of slice 7 shares with that register. In 1.5 the reference lay in slice 5, whose clock passes the trunk buffers of slices 4 and 5 as slice 7's does; with ECO 3 it lies in the write packer, in the corner, whose clock shares only the root. ``make g11-eco3-reference`` (``scripts/reference_pin.tcl``, at SS, functional mode) gives why the reference moved:
+
+.. code-block:: text
+
+                                              1.5 top        1.5 top + ECO 3
+   gpu_clk registers                          35,839         35,842   (the three new flip-flops)
+   mean clock arrival                         458.7176 ps    458.7223 ps
+   u_slice5/...g_quad[0].stored[91]           458.7171 ps, 0.0005 ps off, rank 1   458.7171 ps, 0.0052 ps off, rank 8
+   u_write_packer.beat_data[114]              458.7085 ps, 0.0090 ps off, rank 19  458.7222 ps, 0.0000 ps off, rank 1
+
+The three new flip-flops on ``config_ack``'s clock net moved the mean by 0.005 ps and the write packer register's arrival by 0.014 ps, and the ten nearest registers of either top lie within 0.005 ps of the mean, so the nearest one changed, and with it the credit of every port path whose launching clock shares more with one reference than with the other. The fourteenth end, ``scan_out[1]`` (-17.1 ps), moved the same way. The change is in the reference that the budgets count from, not in a delay of the layout; without the credit the ``scan_out[2]`` path would miss by 38.9 ps on the 1.5 top and 39.0 ps with ECO 3.
+
+A mend must keep 1.7 at the figures of 1.5 or better. The reference is chosen by the sign-off command's helper, which the project does not change, and any cell that an ECO adds to the clock tree can move it, so the only mend open to the layout would be one that chose the place of the new flip-flops for the reference it gives, which would not mend the path. The fix of the path itself is the stronger slice tap of ``runs/g11.rst``, a new layout of the 1.5 top, which is not made. Release 1.7 is therefore withdrawn: ``make signoff``, ``make handoff`` and CI no longer build or judge it from 30b509e on, and the 1.1 GHz grade's release is 1.5, which lacks the repair of ECO 3 and needs the binner measure of the Integration notes (Resets). Its rules (``make g11-eco3-views``, ``g11-eco3-checks``, ``g11-eco3-handoff``, ``signoff/dione_rop-g11-eco3.toml``, ``eco/eco3-g11-edits.txt``) stay in the tree, and ``make signoff`` and CI last ran them at 10da9c0.
 
 Not checked
 -----------
