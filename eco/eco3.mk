@@ -215,7 +215,7 @@ g11-eco3-checks: $(ECO3_SRC)/patched
 
 .PHONY: g11-eco3-layout g11-eco3-views g11-eco3-final-rules g11-eco3-checks
 
-# hand-off views of release 1.7, with the spares of 1.5, which the ECO leaves in place
+# hand-off views of the withdrawn release 1.7, with the spares of 1.5, which the ECO leaves in place
 G11_ECO3_HANDOFF_OUT ?= $(BUILD)/handoff-1.7
 
 g11-eco3-handoff: g11-eco3-views

@@ -58,7 +58,7 @@ slice-g11-image:
 top-g11-image:
 	$(call units_picture,dione_rop-g11,$(G11_SPARES_RESULTS)/6_final.odb,$(abspath $(SLICE_G11_VIEWS)/rop_slice.lef),LAYOUT_SPARES=1)
 
-# releases 1.6 and 1.7, with the cells of ECO 3 picked out
+# release 1.6 and the withdrawn 1.7, with the cells of ECO 3 picked out
 ECO3_PICTURE_CELLS = ^(eco3_cell|u_cfg_cdc\.(config_current|u_fab_rst_sync\.))
 
 .PHONY: top-eco3-image top-g11-eco3-image

@@ -9,7 +9,7 @@ lef = "build/layout/views/rop_slice-g11/rop_slice.lef"
 gds = "build/layout/views/rop_slice-g11/rop_slice.gds"
 lib = { slow = "build/layout/views/rop_slice-g11/rop_slice_slow.lib", typical = "build/layout/views/rop_slice-g11/rop_slice_typ.lib", fast = "build/layout/views/rop_slice-g11/rop_slice_fast.lib" }
 
-# ECO 3 of release 1.7 on the routed top of 1.5, from make g11-eco3-views
+# ECO 3 on the routed top of 1.5 (release 1.7, withdrawn; outside make signoff), from make g11-eco3-views
 [files]
 synth = "build/synth/dione_rop-eco3/dione_rop.v"
 def = "build/layout/views/dione_rop-g11-eco3/dione_rop.def"
