@@ -496,7 +496,7 @@ One row per run that reached a stage worth recording. Slack is at the slow corne
      - not read
      - 0 (trial run's sample)
      - 5,609
-   * - `ECO 3 <eco3.rst>`_ on the 1.5 top
+   * - `ECO 3 <eco3.rst>`_ on the 1.5 top (release 1.7, withdrawn)
      - 40f9eeb (be01b76 with ``eco/rtl.patch`` and ``eco/rtl-eco3.patch``)
      - dione_rop-g11-eco3
      - eleven cells placed and 23 nets routed again on the routed 1.5 top, partial sign-off with ``--record``
@@ -506,3 +506,13 @@ One row per run that reached a stage worth recording. Slack is at the slow corne
      - not read
      - not run
      - 5,888
+   * - `release 1.6 <release.rst>`_ make signoff
+     - 30b509e (be01b76 with ``eco/rtl.patch`` and ``eco/rtl-eco3.patch``)
+     - dione_rop-eco3
+     - 1.0 to 1.5 rebuilt, ECO 3 on the 1.4 top, GDS, whole sign-off with the release bars passed, from a clean checkout
+     - +36.8
+     - 0
+     - +5.6
+     - not read
+     - 0
+     - 5,609

@@ -433,3 +433,31 @@ Not run
 - The release bars (``signoff run --release``) were not run on ``dione_rop-eco3`` or ``dione_rop-g11-eco3``.
 - ``make handoff`` was not run in the release clone; ``make eco3-handoff`` and ``make g11-eco3-handoff`` ran in the working build (``runs/eco3.rst``).
 
+
+Release 1.6: the run of 30b509e
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.7 is withdrawn (``runs/eco3.rst``), so ``make signoff`` no longer builds or judges it. It now gives make a job for every judgement, so that a judgement that waits for one of the three slots no longer holds up the build chain, gives the project's own checks of each release a verdict of its own, and judges the slice and top of the current release, ``rop_slice-r14`` and ``dione_rop-eco3``, with the release bars. It ran from a fresh clone of 30b509e, with an empty build folder and an empty home, from 14:23:35 to 18:05:52 UTC (3 h 42 min 17 s; builds and judgements 13,337 s), three judgements at a time at four threads each, and printed:
+
+.. code-block:: text
+
+   SIGNOFF PASS rop_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS rop_slice-r14: 30 passed; not applicable: antenna, rebuilt, levels, faults          (release bars)
+   SIGNOFF PASS rop_slice-g11: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS dione_rop: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS dione_rop-r14: 31 passed; not applicable: antenna, rebuilt, faults
+   SIGNOFF PASS dione_rop-eco1: 31 passed; not applicable: antenna, rebuilt, faults
+   SIGNOFF PASS rop_slice-eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS dione_rop-g11: 31 passed; not applicable: antenna, rebuilt, faults
+   SIGNOFF PASS dione_rop-eco3: 31 passed; not applicable: antenna, rebuilt, faults         (release bars)
+   SIGNOFF PASS dione_rop-eco2: 31 passed; not applicable: antenna, rebuilt, faults
+   SIGNOFF PASS dione_rop-r13: 31 passed; not applicable: antenna, rebuilt, faults
+   checks PASS, eco-checks PASS, eco2-checks PASS, r13-checks PASS, r14-checks PASS, eco3-checks PASS
+   g11-checks FAIL
+   signoff: passed rop_slice dione_rop dione_rop-eco1 rop_slice-eco2 dione_rop-eco2 dione_rop-r13 rop_slice-r14 dione_rop-r14 rop_slice-g11 dione_rop-g11 dione_rop-eco3 checks eco-checks eco2-checks r13-checks r14-checks eco3-checks, not signed off g11-checks (FAIL)
+
+The reports of ``rop_slice-r14`` and ``dione_rop-eco3`` hold ``"release": true``. ``g11-checks`` failed on the two listed misses of 1.5 and nothing else: flat setup at SS in the functional mode -16.3 ps with 13 ends, and flat skew at SS 96.3 ps against the grade's 90 (rows ``g11-checks:flat-setup`` and ``g11-checks:flat-skew`` of ``signoff/pending``); its scan shift, reset, floorplan, spare, bump and hold-buffer checks passed. The own checks of 1.6 (``eco3-checks``) passed: flat setup +36.4 ps at SS and hold +7.3 ps at FF, skew 86.8 ps at SS and 77.7 ps at FF, insertion at most 526.6 ps, scan shift through every chain, the four-state reset run, the floorplan figures, the spare and bump checks and 739 hold buffers of at most 1,500.
+
+The run of ``dione_rop-eco3`` gave setup +36.8 ps, hold +5.6 ps, 5,608.8 um2 of cells, 205.89 mW and 554,130 um of wire, those of ``runs/signoff.csv``; frozen passed with the one change of placement and three of the clock tree that its table excepts, record 21 of 21, DRC on 497 of the die's 2,484 windows with no judged marker, and the mutants left the two survivors of 1.1 that cannot be reached. The builds ran one after another from 14:24 to 15:00 and the own checks from 15:00 to 15:23, beside the judgements; the last judgement (``dione_rop-r13``) waited for its slice's judgement and then for a slot until 17:04 and ended at 18:05. The top judgements took 62 to 76 minutes each, the DRC sample and the mutants taking most of each (DRC 3,844 s and mutants 2,692 s in ``dione_rop-eco3``). ``make signoff`` exits with an error, because the verdict of ``g11-checks`` is FAIL. The DEF files of ``rop_slice``, ``rop_slice-eco2``, ``rop_slice-r14``, ``rop_slice-g11``, ``dione_rop-r14``, ``dione_rop-g11`` and ``dione_rop-eco3`` and the slice's floorplan DEF equal those of the working build byte for byte; the working build holds no tops of 1.0 to 1.3 to compare.
+
+CI (``.ci/run``, clean clone, empty home) passed 27 of 27 steps at 22c6293 in 1,097 s.
