@@ -460,4 +460,6 @@ The reports of ``rop_slice-r14`` and ``dione_rop-eco3`` hold ``"release": true``
 
 The run of ``dione_rop-eco3`` gave setup +36.8 ps, hold +5.6 ps, 5,608.8 um2 of cells, 205.89 mW and 554,130 um of wire, those of ``runs/signoff.csv``; frozen passed with the one change of placement and three of the clock tree that its table excepts, record 21 of 21, DRC on 497 of the die's 2,484 windows with no judged marker, and the mutants left the two survivors of 1.1 that cannot be reached. The builds ran one after another from 14:24 to 15:00 and the own checks from 15:00 to 15:23, beside the judgements; the last judgement (``dione_rop-r13``) waited for its slice's judgement and then for a slot until 17:04 and ended at 18:05. The top judgements took 62 to 76 minutes each, the DRC sample and the mutants taking most of each (DRC 3,844 s and mutants 2,692 s in ``dione_rop-eco3``). ``make signoff`` exits with an error, because the verdict of ``g11-checks`` is FAIL. The DEF files of ``rop_slice``, ``rop_slice-eco2``, ``rop_slice-r14``, ``rop_slice-g11``, ``dione_rop-r14``, ``dione_rop-g11`` and ``dione_rop-eco3`` and the slice's floorplan DEF equal those of the working build byte for byte; the working build holds no tops of 1.0 to 1.3 to compare.
 
-CI (``.ci/run``, clean clone, empty home) passed 27 of 27 steps at 22c6293 in 1,097 s.
+In the same clone ``make handoff`` then wrote the views of 1.0 to 1.6 in 609 s: 40 SDC readbacks (``rop_slice``: 1 clock, 68 inputs, 80 outputs; ``dione_rop``: 2 clocks, 231 inputs, 267 outputs), every scan description passed against its scan shift simulation (``dione_rop``, 6 chains, 36,093 flip-flops on 1.6 and 36,092 on 1.2 to 1.5), and the spare lists of 1.2 to 1.5 hold 182 and 504 spares. The views are not committed.
+
+CI (``.ci/run``, clean clone, empty home) passed 27 of 27 steps at 22c6293 in 1,097 s and at 8acbd65 in 629 s.
